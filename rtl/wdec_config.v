@@ -1,0 +1,118 @@
+module wdec_config (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        request_valid,
+    output wire        request_ready,
+    input  wire [7:0]  request_opcode,
+    input  wire [7:0]  request_tag,
+    input  wire [63:0] request_word,
+    input  wire        request_idle,
+
+    input  wire [31:0] part_error,
+    input  wire [1:0]  top_error,
+    output wire        error_clear,
+
+    output reg         bist_start,
+    input  wire        bist_done,
+    input  wire [63:0] bist_result,
+    output reg         bist_taken,
+
+    output wire        packet_valid,
+    input  wire        packet_ready,
+    output wire [63:0] packet_head,
+    output reg  [63:0] packet_data
+);
+
+    localparam OP_ECHO = 8'h00;
+    localparam OP_READ_STATUS = 8'h01;
+    localparam OP_BIST_START = 8'h02;
+
+    localparam TYPE_ECHO = 8'h00;
+    localparam TYPE_STATUS = 8'h01;
+    localparam TYPE_BIST_RUN = 8'h02;
+    localparam TYPE_BIST_REFUSED = 8'h03;
+    localparam TYPE_UNKNOWN = 8'h0F;
+
+    reg        pending;
+    reg [7:0]  opcode;
+    reg [7:0]  tag;
+    reg [63:0] word;
+    reg        idle;
+
+    reg [7:0]  answer_type;
+
+    wire take;
+    wire bist_run;
+    wire answered;
+
+    assign request_ready = ~pending;
+    assign take = request_valid & ~pending;
+    assign bist_run = (opcode == OP_BIST_START) & idle;
+
+    // request register, one packet at a time
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pending <= 1'b0;
+            opcode <= 8'd0;
+            tag <= 8'd0;
+            word <= 64'd0;
+            idle <= 1'b0;
+        end else if (take) begin
+            pending <= 1'b1;
+            opcode <= request_opcode;
+            tag <= request_tag;
+            word <= request_word;
+            idle <= request_idle;
+        end else if (answered) begin
+            pending <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            bist_start <= 1'b0;
+        end else begin
+            bist_start <= take & (request_opcode == OP_BIST_START) & request_idle;
+        end
+    end
+
+    // answer
+    always @* begin
+        case (opcode)
+            OP_ECHO: begin
+                answer_type = TYPE_ECHO;
+                packet_data = word;
+            end
+            OP_READ_STATUS: begin
+                answer_type = TYPE_STATUS;
+                packet_data = {30'd0, top_error, part_error};
+            end
+            OP_BIST_START: begin
+                answer_type = idle ? TYPE_BIST_RUN : TYPE_BIST_REFUSED;
+                packet_data = idle ? bist_result : 64'd0;
+            end
+            default: begin
+                answer_type = TYPE_UNKNOWN;
+                packet_data = word;
+            end
+        endcase
+    end
+
+    // an accepted BIST start is answered by its result
+    assign packet_valid = pending & (~bist_run | bist_done);
+    assign packet_head = {answer_type, tag, 48'd0};
+    assign answered = packet_valid & packet_ready;
+
+    // flags are cleared in the cycle of the answer, so a flag raised in that cycle survives
+    assign error_clear = answered & (opcode == OP_READ_STATUS);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            bist_taken <= 1'b0;
+        end else begin
+            bist_taken <= answered & bist_run;
+        end
+    end
+
+endmodule
