@@ -1,0 +1,25 @@
+source flow/load.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# electrical repair, legal placement, then setup repair at ideal clocks
+hook repair
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+
+write_db $::env(FLOW_OUT)
+write_def [file rootname $::env(FLOW_OUT)].def
+write_verilog [file rootname $::env(FLOW_OUT)].v

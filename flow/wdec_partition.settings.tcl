@@ -1,0 +1,38 @@
+# libraries
+set cell_vts {RVT LVT SLVT}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set block_lefs {}
+set block_libs {}
+
+# floorplan
+set row_height 0.270
+set site_width 0.054
+set core_rows 160
+set core_margin_x 1.080
+set core_margin_y 0.540
+set die_width 337.014
+set west_strip 145.476
+set east_strip 8.964
+set macro_halo 2.0
+set macro_lane_regexp {g_lane\\?\[(\d+)\\?\]}
+set macro_b_regexp {u_table_b}
+
+# pins
+set pin_layers {M4 M6}
+
+# power grid
+set rail_width 0.018
+set strap_m5_width 0.120
+set strap_m5_pitch 5.400
+set strap_m5_offset 0.300
+set strap_m6_width 0.288
+set strap_m6_pitch 5.400
+set strap_m6_offset 0.513
+
+# placement
+set place_density 0.70
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+set scan_chains 5
