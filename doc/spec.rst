@@ -27,27 +27,134 @@ Top level
 ============================  ===================================================
 Unit                          Function
 ============================  ===================================================
-``wdec_west_in``              input register and skid buffer; ``west_in_ready`` from a register
+``wdec_west_in``              input register and skid entry; ``west_in_ready`` from a register
 ``wdec_dispatch``             framing per destination, channel check, header slots, credits, header release on tokens
 ``wdec_bus_station``          pipeline register on a trunk (payload, headers, BIST commands, credits, tokens, status)
 ``wdec_config``               configuration decoder, status answers
-``wdec_status``               status stream register and skid buffer on ``west_st``
+``wdec_status``               status stream register and skid entry on ``west_st``
 ``wdec_bist_seq``             March C- sequencer for all macros at once, result collection
-``wdec_reset``                reset synchronizer (``wdec_sync``) and registered reset fan-out
+``wdec_reset``                reset synchronizer (``wdec_sync``) and registered fan-out
 ============================  ===================================================
 
-The dispatcher follows each destination's packet order with a small state
-machine (idle, one header pending, payload of the older block). It holds each
-partition's next header in a slot of two beats. A partition's ``hdr_ready``
-token releases exactly one header. Payload beats of earlier blocks pass the
-held header. A header whose slot is empty and whose partition has a token
-waiting goes straight through. A released header takes its trunk for two
-cycles, and the west input waits for those cycles.
+Input register
+~~~~~~~~~~~~~~
 
-Payload goes out on two trunks, south for partitions 0 to 3 and north for 4
-to 7, each with two stations between the dispatcher and the partitions. Each
-partition has 8 credits, returned one for each beat that it takes out of its
-input buffer, over the same stations.
+An accepted west beat goes into the head register, or into the skid entry
+when the head is held. ``west_in_ready`` is registered and falls as soon as
+the skid entry is in use. A beat whose bits 255:252 are 4'h2 and bits 247:240
+are 8'h02 may be a BIST start, so ``west_in_ready`` falls in the next cycle
+and stays 0 until the dispatcher has classified the beat. A payload beat with
+these bits therefore costs a few idle cycles, a refused BIST start the same,
+and an accepted one keeps the port closed until its result packet is handed
+to the status output.
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher takes one beat a cycle from the head register. Each
+destination has a framing machine that tells what its next beat is:
+
+=============  ====================================================  ===============
+State          Meaning                                               Next beat
+=============  ====================================================  ===============
+idle           every header sent has had its payload                 header position
+pending        header(k) sent, payload(k-1) complete                 header position
+payload        payload(k-1) under way, header(k) pending             payload
+last           payload of a header with ``last``                     payload
+=============  ====================================================  ===============
+
+The second beat of a header is taken as such whatever the state, and the
+payload beat count ``ceil(L/8)`` comes from the first beat. A block with
+``L`` = 0 has no payload beat, so its state is skipped. At a header position
+kind 4'h1 opens a header, kind 4'h2 is a configuration packet and every other
+kind is dropped with the flag kind. A header whose channel modulo 8 differs
+from its destination raises the flag channel and goes to its destination.
+
+Each partition has one header slot of two beats. Both beats are written into
+the slot, and the header is released as two consecutive ``in_`` beats with
+``in_header`` = 1 when the slot is full and the partition's token count is not
+0. A header whose second beat reaches the dispatcher while a token waits
+starts its release in that cycle. Each trunk releases one header at a time,
+the lowest partition first, and a release takes the trunk for two cycles.
+
+A beat waits in the head register, and the whole input with it, when it is:
+
+* a payload beat for a partition with no credit, or for a trunk that is
+  releasing a header;
+* the first beat of a header for a partition whose slot holds a header;
+* a configuration packet while the previous answer is not yet handed to the
+  status output.
+
+Credits start at 8 a partition after reset, one is taken by each payload beat
+and one is returned by each ``in_credit`` pulse. Header tokens are counted,
+and each release takes one.
+
+Trunks
+~~~~~~
+
+The south trunk serves partitions 0 to 3 and the north trunk 4 to 7. Each has
+two stations (``wdec_bus_station``) between the dispatcher's trunk register
+and the partitions. Downwards they carry the beat with its header flag and
+partition number, ``stat_clear`` and the BIST command. Upwards they carry
+``in_credit``, ``hdr_ready``, ``stat_idle``, ``stat_fail`` and ``stat_error``
+of every partition. The second station drives the four partitions of its
+trunk with one data bus and one ``in_valid`` each.
+
+===========================================================  ======
+Path (rising edges, transfer at the west port is edge 0)     Cycles
+===========================================================  ======
+payload beat, west port to the partition sampling ``in_``    4
+header, second beat at the west port to first header beat    4
+header, first beat to first header beat, beats adjacent      5
+BIST command, sequencer register to partition ``bist_``      2
+partition flag to the dispatcher, decoder or sequencer       2
+===========================================================  ======
+
+The header figures hold when the slot is empty, a token waits and the trunk
+releases no other header. A payload beat right behind a released header on the
+same trunk waits up to two cycles. West port to east port is these 4 cycles
+plus the partition's latency.
+
+Configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration decoder holds one packet and answers it with one two-beat
+status packet. The status output takes a packet only when both of its beat
+registers are free, so one packet can leave every three cycles.
+
+A read status answer gathers the partitions' ``stat_error`` as they arrive
+over the stations, with the top's channel and kind flags, and clears them in
+the cycle in which the answer is handed to the status output. The top's flags
+are exact in stream order. A partition's flags are two cycles old at the top,
+and ``stat_clear`` reaches the partition two cycles after the answer, so an
+error raised in the partition within those four cycles is cleared unreported.
+A read status is exact when the stream before it has drained.
+
+A BIST start is accepted when every destination is idle (no header waits
+for its payload and no header is half sent). Otherwise it is refused with
+type 8'h03 and the stream goes on at once.
+
+BIST sequencer
+~~~~~~~~~~~~~~
+
+An accepted start waits until the header slots, the trunk register and both
+stations of each trunk are empty and every partition reports ``stat_idle``,
+for 16 cycles in a row. ``bist_en`` then rises, and the first operation
+follows 4 cycles later. The March C- elements take 2,560 cycles, one
+operation a cycle, and the sequencer then waits 16 cycles for the last compare
+to come back up the stations before it samples ``stat_fail``. The result
+packet (type 8'h02, bit ``8p + 2l + b``) is handed to the status output,
+``bist_en`` falls and ``west_in_ready`` rises in the following cycles. From
+the BIST start packet at the west port to its answer, an idle design takes
+about 2,600 cycles.
+
+Reset
+~~~~~
+
+``rst_n`` passes the two-flop synchronizer (bypassed in ``test_mode``) and
+then one register for each top unit and one for each partition, which
+registers it again. The top's logic leaves reset three cycles after
+``rst_n`` rises and ``west_in_ready`` rises one cycle later.
 
 Partition
 ---------
@@ -71,11 +178,21 @@ Blocks in flight
 
 Block k of a partition has parity ``b = k mod 2``, counted from reset across
 sequences. The header unit keeps, for each parity, the block's N, L, the word
-count of every chunk, the codebook and a table-ready flag. Macro A of every
-lane holds the table of parity 0 and macro B that of parity 1. Parity b is
-freed when the router and every context have finished its block. A header
-token is sent when the header register is free, the builder is idle and the
-parity of the next header is free.
+count and symbol count of every chunk, the codebook, an offsets-error flag and
+a table-ready flag. Macro A of every lane holds the table of parity 0 and
+macro B that of parity 1.
+
+The router, every context and the packer each keep a two-bit counter of the
+block that they work on or wait for. Block k is finished when every one of
+these counters is k+1 or k+2. No unit gets further while block k is held,
+because the header of block k+2, which has the same parity, is only taken
+after block k is finished. Parity b is then freed. A header token is sent
+when the header register is free, the builder is idle and the parity of the
+next header is free.
+
+``stat_idle`` is registered. It is 1 when no block is held, the input register
+and payload buffer are empty, no header is half received, the builder is idle
+and the output buffer is empty.
 
 Canonical table
 ~~~~~~~~~~~~~~~
@@ -93,10 +210,17 @@ Bits       Meaning
 Symbol 0 is decoded from the window. Symbol i+1 is decoded from the window
 shifted left by the cumulative length, with zeros shifted in, and is kept only
 if its cumulative length is at most 8. A window whose first bits match no code
-has cumulative length 0 for symbol 0. The builder computes the length counts,
-first codes and sorted symbol list in three cycles after the header arrives,
-then one entry a cycle through a four-stage pipeline (one symbol a stage), and
-writes entry w to address w of the shadow macro of every lane at once.
+has cumulative length 0 for symbol 0. The fields of symbols that are not
+decoded are 0.
+
+The builder computes the length counts, the left-aligned first code of each
+length and the code of each symbol in three cycles after the header's first
+beat leaves the input register. It then computes one entry a cycle through
+eight stages, two a symbol: the codes that match the shifted window, then the
+shortest of them, since an over-subscribed code can match twice. Entry w is
+written through one register station to address w of the shadow macro of
+every lane at once. The table is ready at most 272 cycles after the cycle in
+which the header's first beat is on ``in_data``.
 
 Context
 ~~~~~~~
@@ -104,24 +228,42 @@ Context
 A lane holds two contexts. Context ``x`` of lane ``l`` decodes chunk
 ``c = 2l + x``. A context keeps:
 
-* a bit buffer of 64 bits, left-aligned, with its fill count;
+* a bit buffer of 64 bits, left-aligned, with its fill count and a pending
+  shift;
 * ``held``, the code bits that the refill rule counts: words taken times 32
   less the bits of completed pairs;
-* the chunk's words left, the round counter r, the pair index of its pair in
-  round r (``rC + ((c - r) mod C)``) and P of its block;
-* the symbols and bits of a pair in assembly;
-* a queue of finished pairs (two INT8 weights each).
+* the chunk's words and symbols left, from the header unit;
+* the symbol and bits of a pair in assembly;
+* a queue of finished pairs, 4 deep, each with its two symbols and block
+  parity;
+* the bit counts of finished pairs that ``held`` has not yet taken, 4 deep.
+
+Pairs are formed from the chunk's symbols in order, two at a time. When the
+block has an odd N, the chunk that holds pair P-1 ends with a pair of one
+symbol.
 
 The lane issues one table read a cycle, alternating between its contexts, so
-each context closes its loop in two cycles. In the first cycle the window
-register goes through the lane's address mux (context, builder, BIST) into the
-macro of the context's block parity. In the second the read data gives the
-entry, the usable symbols are taken, the buffer shifts by their bits and the
-next window is registered. A symbol is usable when its cumulative length is
-not 0, the chunk still owes that symbol, the pair queue has room, and either
-the chunk has no word left or the cumulative length is at most the buffer's
-fill. The read data goes from the macro pins into this logic with no register,
-bypass or mux other than the table select.
+each context closes its loop in two cycles. In the first (issue) cycle the
+context applies the shift found in its last decode, inserts a word that
+arrives, and its window goes through the lane's address mux (context,
+builder, BIST) into the macro of its block parity. A word that arrives in
+that cycle is already in the window. In the second (decode) cycle the read
+data gives the entry, the usable symbols are taken and the shift by their bits
+is registered. A word that arrives in a decode cycle is placed at the fill
+point ahead of the shift. The taken symbols are assembled into pairs in the
+next cycle, which pushes the pairs into the queue and their bit counts toward
+``held``. The read data goes from the macro pins into this logic with no
+register, bypass or mux other than the table select.
+
+A symbol is usable when its cumulative length is not 0, the chunk still owes
+that symbol, the queues have room for the pairs that it completes, and either
+the chunk owes no word or the cumulative length is at most the buffer's fill.
+A window that matches no code gives one symbol 0 of 8 bits. It is used once 8
+bits are present or the chunk owes no word, and it raises overrun. Reading
+past the chunk's words also raises overrun. A block whose offsets are bad
+raises the offsets flag alone, so its overrun and length findings are dropped.
+The codebook of the pair's block expands the pair at the queue head for the
+packer.
 
 Refill handshake
 ~~~~~~~~~~~~~~~~
@@ -138,6 +280,16 @@ moves to the next block. Reports, grants and words carry the context's block
 counter (two bits), so a context that has moved on to the next block waits
 there.
 
+A report is made from the bit count of a pair in the cycle in which the pair
+is assembled, so round r can be granted two cycles after the decode that
+completes pair r-1 in the last context. A context whose pairs are all decoded
+and which owes no word leaves the block without waiting for its last grants.
+A context with no pair in a block leaves it at once, so a run of short blocks
+can put a context two blocks ahead of the router. The router counts a context
+that is one or two blocks ahead as reported, with no need. It aligns words
+from the first two beats of the payload buffer and frees at most one beat a
+cycle.
+
 Packer
 ~~~~~~
 
@@ -145,7 +297,7 @@ Pair p of a block is in round ``r = p div C`` at place ``j = p mod C`` and
 comes from chunk ``(j + r) mod C``. The packer takes the eight pairs of a beat
 from the queues of their chunks when all are present, fills places beyond P
 with zeros and writes the beat into a two-entry skid buffer. A beat holds one
-block only.
+block only. The packer takes one round a beat, which holds for C = 8 alone.
 
 Memory BIST
 -----------
@@ -166,14 +318,171 @@ There is one clock. In ``func`` it runs at 909 ps with ``test_mode`` and
 ``shift`` it runs at 5 ns with ``test_mode`` and ``scan_en`` at 1. The reset
 is given in :doc:`interface`.
 
-Clock gates (``wdec_clock_gate``) switch off the registers of an idle lane.
+Clock gates (``wdec_clock_gate``) switch off the registers of idle lanes.
+Each lane has one gate, open while its partition holds a block. The macros'
+address, data and enables come from the partition's BIST command register
+while the ``bist_en`` port is 1. The select is that port itself, so that a
+case analysis on it picks the functional or the BIST paths. The fail flags
+clear in the first cycle of ``bist_en``.
 Macros that are not read or written have their chip enable low and draw no
 dynamic power. The macros' clock pins are clocked about 40 ps ahead of the
 lane registers (see Budgets).
 
+Budgets
+-------
+
+The partition is timed alone against port budgets taken from the top's
+floorplan, and flat timing across both levels checks the result. A budget is
+the time outside the partition, counted from the mean clock arrival at the
+registers, and the partition keeps the rest of the period less the 27 ps of
+uncertainty.
+
+=======================================================  =====  ===========  =========
+Ports                                                    Dir    ``func``,    ``shift``
+                                                                ``bist``
+=======================================================  =====  ===========  =========
+``rst_n``, ``in_*``, ``bist_*``, ``stat_clear``          in     400 ps       400 ps
+``in_credit``, ``hdr_ready``, ``stat_*``                 out    400 ps       400 ps
+``out_valid``, ``out_data``                              out    380 ps       380 ps
+``out_ready``                                            in     380 ps       380 ps
+``scan_in``, ``scan_en``, ``test_mode``                  in     400 ps       2,300 ps
+``scan_out``                                             out    400 ps       2,300 ps
+=======================================================  =====  ===========  =========
+
+The west ports face the last station of their trunk, which stands in the top's
+west strip beside the middle of its four partitions. Its bus runs at most one
+and a half partition pitches (84 um) along the column and 30 um across the
+strip. That wire, buffered, and the station's clock-to-output take about
+180 ps at SS, and the rest of the 400 ps is left for the skew between the
+top's registers and the partitions' until the clock tree is built. The
+returns run the same way to the next station up. The east ports add 60 ps for
+the top's port buffer and the 5.4 um of the east strip to the top's 320 ps.
+In ``shift`` the north edge's 2 ns budget gains 300 ps for the wire from the
+north edge along the west strip to the farthest partition.
+
+The paths into and out of the macros must keep 90 ps in ``func``. At
+placement with ideal clocks the macro to register paths keep 94 ps and the
+register to macro paths 80 ps. A lead of the macros' clock moves time from
+the second to the first, so its size is set at clock tree synthesis from
+these two figures, and with them it is close to 0.
+
 Floorplan
 ---------
 
-The outline is derived from the first synthesis in the Floorplan derivation
-section below. The macros stand upright (R0 or MY), since a FinFET kit allows
-no rotation by 90 degrees.
+The macros stand upright (R0 or MY), since a FinFET kit allows no rotation by
+90 degrees. In the partition the data flow sets the order from west to east:
+the input stage, header, builder, router and BIST interface in a west strip,
+then the four lanes at a regular pitch, then the packer beside the ``out_``
+pins on the east edge. Each lane's macro A stands at the lane's west side
+mirrored (MY), with its pins facing east into the lane's logic, and macro B at
+its east side (R0), with its pins facing west. Macro B of one lane and macro A
+of the next stand back to back, where neither has pins. All macros are flush
+with the core's south edge, and the rows in the short strip above them are
+cut. Every port but ``out_*`` is on the west edge, the clock at mid-height,
+on M4 and M6.
+
+In the top, the eight partitions stand in one column against the east strip,
+partition 0 southmost. The top's logic fills the west strip, where the west
+ports sit around mid-height and the trunks run north and south. The east
+ports of each partition lie beside it in bit order, and the scan, test and
+reset ports on the north edge above the west strip. No row is left in the
+channels between partitions.
+
+Floorplan derivation
+~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the partition gave 48,743 cells of 6,449.6 um2 and
+eight macros of 351.1 um2 (8.36 x 42 um), 9,258.5 um2 in all. At 64%
+utilization the core needs 14,466 um2. The core is 160 rows (43.2 um) tall,
+enough for one upright macro, so it is 334.854 um (6,201 sites) wide, and the
+die with its margins (1.08 um west and east, 0.54 um north and south) is
+337.014 x 44.280 um.
+
+The logic shares the core's width less the macros' (268.0 um) by the area of
+its units in a synthesis that kept them apart:
+
+==========================================  ===========  ================
+Part                                        Cell area    Width
+==========================================  ===========  ================
+input stage, builder, header, router, BIST  3,513 um2    145.476 um
+one lane's logic, four lanes                699 um2      28.370 um each
+packer                                      215 um2      8.964 um
+==========================================  ===========  ================
+
+A lane with its two macros takes a pitch of 45.090 um.
+
+The top's die is the partition's width plus a west strip of 30.024 um, an
+east strip of 4.32 um and margins of 1.08 um, 373.518 um wide, and 1.25 times
+that, 466.830 um, tall. Eight partitions and seven channels of 11.88 um
+(44 rows) make a column of 437.4 um, centred in the core. The top's first
+synthesis (25,348 cells, 3,730 um2) fills 27% of the west strip, which also
+carries the two trunks.
+
+Reference model
+---------------
+
+The reference model (``model/wdec_model.py``, Python 3.11 with the standard
+library only) gives the expected east beats of every partition and the
+expected status beats from the west stream alone. It contains the code
+builder (package-merge, lengths limited to 8 bits), the writers of headers,
+configuration packets and payload, and a decoder that reads every symbol from
+the table entry of the chunk's next 8 bits, with bits past the chunk's last
+word read as 0. The test cases in ``tests/cases`` are written from it by
+``model/gen_cases.py``, and ``model/test_model.py`` checks it (see
+``model/README.rst``).
+
+The decoder follows :doc:`interface`, with these rules where the interface
+leaves a choice. The RTL must follow them too.
+
+============================  ==================================================================
+Case                          Rule
+============================  ==================================================================
+window with no code           the weight is ``codebook[0]`` (the entry's symbol field is 0), 8 bits are consumed and overrun is flagged
+over-subscribed code          first codes are computed in 12 bits without overflow, and a code whose value does not fit its length is never matched
+refill test                   made by every chunk before every round, whether or not the chunk has a pair in that round
+``need`` for round r          counts only the bits of the pairs of rounds 0 to r-1, also when the context has decoded further ahead
+overrun                       a code that ends past 32 times the chunk's word count, or a window with no code
+length                        the chunks have taken fewer than L words when the block ends
+offsets error                 offsets is the block's only flag: the decode from zero bits and the dropped payload raise neither overrun nor length
+============================  ==================================================================
+
+Pair queue depth
+~~~~~~~~~~~~~~~~
+
+The depth Q of each context's pair queue is set with ``model/perf.py``, a
+cycle-approximate model of one partition. Each of the four lanes issues one
+table read a cycle for its two contexts in turn and takes up to four symbols
+a read under the usable-symbol rule of the Context section. The router grants
+one round at a time when every context has reported, as in the Refill
+handshake section. A context holds Q finished pairs plus the pair in
+assembly, and the packer takes one beat when all eight of its pairs are
+present. Tables are taken as built and the east output is never held. A word
+granted in cycle t can be used by the read in cycle t+1+d, where d counts
+router or buffer stages beyond the first, so with d = 0 a context that
+completes its pair in one read uses the granted word in its very next read.
+
+The rate is measured on four blocks of 4,096 weights back to back. The
+figures are weights a lane a cycle, with d = 0 unless noted.
+
+=================================  ===========  ===========  ===========  ===========  ===========  ==============
+Blocks                             bits/weight  Q = 2        Q = 3        Q = 4        Q = 8        Q = 4, d = 1
+=================================  ===========  ===========  ===========  ===========  ===========  ==============
+Laplacian, three seeds             2.00-2.03    2.19-2.26    2.56-2.64    2.73-2.78    2.77-2.81    2.61-2.66
+channel-structured, three seeds    2.02-2.04    2.08-2.14    2.46-2.53    2.64-2.69    2.71-2.75    2.52-2.56
+``workload`` case, partitions 0-7  2.00-2.04    2.15-2.21    2.53-2.58    2.68-2.76    2.71-2.81    2.54-2.64
+1-bit and 8-bit codes, 6 to 1      2.03         1.61         1.83         1.91         1.95         1.82
+=================================  ===========  ===========  ===========  ===========  ===========  ==============
+
+Q = 4 pairs a context is the smallest depth that gives at least 2.5 on every
+workload block, at d = 0 and at d = 1. Deeper queues add less than 0.05,
+because lockstep grants let a context run ahead of the slowest one only by the
+bits in its own buffer. The refill loop matters more than the depth: with
+d = 2 the Laplacian and channel-structured blocks fall to 2.27-2.40 at any
+depth, so report, grant and word must reach the buffer within the next read
+of the context, or one cycle later at most.
+
+The legal code of 1-bit and 8-bit codes mixed 6 to 1 averages 2 bits a weight
+but pools only 2.36 symbols a read, and gives 1.91 weights a lane a cycle at
+Q = 4. This is a limit of the four-symbol lookup. The throughput target
+applies to the workload's distributions, and this code is listed as an
+exception.
