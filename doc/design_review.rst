@@ -1,0 +1,143 @@
+Design review
+=============
+
+The architecture was reviewed before any RTL was written. Each finding below
+was shown on a concrete case that breaks the plan, and the plan was changed
+before the specification was written. Findings R1 to R11 come from the first
+review of the plan. Findings S1 to S4 come from a second review of the
+corrected plan, and their fixes are part of :doc:`spec` and :doc:`interface`.
+
+Bench runs are named by their ``+test`` argument in the top-level testbench
+(``tb/auklet_wdec_tb.sv``). The floorplan check is ``scripts/check_floorplan.tcl``
+on the placed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A long block (N = 8,192) with 1-bit codes in chunk 0 and 3-bit codes
+       in chunk 1 gets one word per chunk per beat under a fixed rotation.
+       Context 0 piles up unused words while context 1 runs dry, the packer
+       waits for context 1 and the west stream hangs.
+     - high
+     - Payload words follow a refill rule that the encoder applies too, so a
+       chunk gets a word only when its buffer runs low. A buffer never holds
+       more than 47 bits.
+     - ``unbalanced``
+   * - R2
+     - The first outline was not sized from 64% utilization. At 64% of
+       37,000 cells and eight macros a partition is about 39 um tall, less
+       than an upright macro.
+     - high
+     - The outline is derived from the first synthesis at 64% starting
+       utilization. The macro orientation that followed was replaced by S1.
+     - floorplan check
+   * - R3
+     - A single header register and chunk-offset table are overwritten by
+       header k+1 while most of payload k is still routed, so words of block
+       k go to the wrong contexts.
+     - high
+     - N, L and the chunk word counts are kept for both blocks in flight,
+       selected by block parity, and a parity is freed only when the router
+       and every context have finished its block.
+     - ``workload``, ``short``
+   * - R4
+     - A level ``hdr_ready`` crossing two trunk stations lets a second header
+       go on a stale value, and its build overwrites a table that the
+       contexts still read.
+     - high
+     - ``hdr_ready`` is a one-cycle token, sent only when the header register
+       and builder are free and the target table is no longer read. Exactly
+       one header is released for each token.
+     - ``short``, ``backpressure``
+   * - R5
+     - A header accepted in the cycle after a BIST start, before the idle
+       flags stop the stream, reaches a partition whose macros BIST now
+       drives. The table is lost and the stream hangs.
+     - high
+     - ``west_in_ready`` falls in the cycle after the BIST packet, the run
+       waits for every slot, station and partition to be idle, and the
+       builders are held while BIST owns the macros.
+     - ``bist``
+   * - R6
+     - A new sequence's first header came only after the last payload of the
+       previous one, so its table was late by 170 to 240 cycles and the
+       credits ran out in every partition.
+     - high
+     - A new sequence continues the header order, block parity runs on
+       across sequences, and ``last`` is used only before idle.
+     - ``workload``
+   * - R7
+     - The west-to-east count left out the second context of a lane and the
+       second read for two codes longer than 8 bits together, which takes
+       the count to 17 or 18.
+     - medium
+     - The budget counts both, and input with routing and decode with
+       expansion share a stage, giving 12 of 17 cycles.
+     - ``latency``
+   * - R8
+     - The no-bubble budget left out the header's round trip of about 7
+       cycles, so a context skew of 28 cycles gave a 2-cycle bubble.
+     - medium
+     - First codes are computed in the dispatcher while the header waits,
+       the round trip is counted, and the packer queues bound the skew to
+       about 10 cycles, about 280 of 300.
+     - ``table``
+   * - R9
+     - A clock-gated register misses the synchronous reset while its gate is
+       off, so ``east_valid`` is unknown after reset.
+     - medium
+     - Reset is ORed into every clock gate's enable, and the minimum reset
+       length covers one gated cycle.
+     - ``reset``, four-state reset simulation
+   * - R10
+     - A legal code mixing 1-bit and 8-bit codes 6 to 1 averages 2 bits per
+       weight but gives about 2.4 weights per read, below 2.5.
+     - medium
+     - None. It is a limit of the four-symbol lookup, and the specification
+       states the rate for the workload's distributions and for this case.
+     - ``workload``
+   * - R11
+     - With a fixed pair-to-chunk map, a block laid out by input channel in
+       multiples of 16 gives each chunk fixed channels, and the slowest chunk
+       limits the partition to 2.32 weights per read.
+     - high
+     - The pair-to-chunk map rotates by one chunk every round, so every
+       chunk sees every position. Queue depth is set from the model.
+     - ``workload``
+   * - S1
+     - Macros turned by 90 degrees cannot be made in a FinFET kit.
+     - high
+     - Macros stand upright (R0 or MY), and the partition becomes about
+       247 x 44 um.
+     - floorplan check
+   * - S2
+     - The refill rule asked a finished chunk for words that it does not
+       have.
+     - high
+     - A chunk is its coded bits rounded up to whole words. It takes a word,
+       its first one too, only while it has one left, and bits beyond its end
+       read as 0.
+     - ``short`` (N = 24, and N = 128 with all 2-bit codes), model
+       round-trip test
+   * - S3
+     - A BIST start in a legal position while payload is still owed could
+       block the west port for ever.
+     - high
+     - A BIST start is refused with status type 8'h03 unless every
+       destination is idle.
+     - ``bist_refused``
+   * - S4
+     - Refill per output beat hangs at LANES = 2 or 3, and at 5 or 6 lanes a
+       beat cannot hold one pair of every chunk.
+     - high
+     - Rotation and refill are defined per round of C pairs, and the packer
+       cuts rounds into beats.
+     - model tests at C = 4, 6, 10 and 12. The RTL is built and tested at
+       LANES = 4 only.

@@ -1,0 +1,17 @@
+check-floorplan:
+	./scripts/check_floorplan.tcl
+
+check-floorplan-%:
+	CHECK_LEVEL=$* ./scripts/check_floorplan.tcl
+
+check-vt-share:
+	./scripts/check_vt_share.tcl
+
+check-macro-slack:
+	./scripts/check_macro_slack.tcl
+
+# each fault must fail its item, on a copy of the placed design or of the flow settings
+check-faults-%:
+	bash tests/faults/floorplan_faults.sh $*
+
+.PHONY: check-floorplan check-vt-share check-macro-slack
