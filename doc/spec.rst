@@ -27,31 +27,32 @@ Top level
 ============================  ===================================================
 Unit                          Function
 ============================  ===================================================
-``wdec_west_in``              input register and skid entry; ``west_in_ready`` from a register
+``wdec_west_in``              two-entry input buffer; ``west_in_ready`` from a register
 ``wdec_dispatch``             framing per destination, channel check, header slots, credits, header release on tokens
 ``wdec_bus_station``          pipeline register on a trunk (payload, headers, BIST commands, credits, tokens, status)
 ``wdec_config``               configuration decoder, status answers
-``wdec_status``               status stream register and skid entry on ``west_st``
+``wdec_status``               two beat registers on ``west_st``
 ``wdec_bist_seq``             March C- sequencer for all macros at once, result collection
 ``wdec_reset``                reset synchronizer (``wdec_sync``) and registered fan-out
 ============================  ===================================================
 
-Input register
-~~~~~~~~~~~~~~
+Input buffer
+~~~~~~~~~~~~
 
-An accepted west beat goes into the head register, or into the skid entry
-when the head is held. ``west_in_ready`` is registered and falls as soon as
-the skid entry is in use. A beat whose bits 255:252 are 4'h2 and bits 247:240
-are 8'h02 may be a BIST start, so ``west_in_ready`` falls in the next cycle
-and stays 0 until the dispatcher has classified the beat. A payload beat with
-these bits therefore costs a few idle cycles, a refused BIST start the same,
-and an accepted one keeps the port closed until its result packet is handed
-to the status output.
+The west input has a buffer of two entries, written in turn. An accepted beat
+is registered in the free entry, and the dispatcher reads the older entry.
+``west_in_ready`` is registered and is 1 when an entry will be free in the
+next cycle, so a beat can pass every cycle. A beat whose bits 255:252 are
+4'h2 and bits 247:240 are 8'h02 may be a BIST start, so ``west_in_ready``
+falls in the next cycle and stays 0 until the dispatcher has classified the
+beat. A payload beat with these bits therefore costs a few idle cycles, a
+refused BIST start the same, and an accepted one keeps the port closed until
+its result packet is handed to the status output.
 
 Dispatcher
 ~~~~~~~~~~
 
-The dispatcher takes one beat a cycle from the head register. Each
+The dispatcher takes one beat a cycle from the input buffer. Each
 destination has a framing machine that tells what its next beat is:
 
 =============  ====================================================  ===============
@@ -73,11 +74,12 @@ from its destination raises the flag channel and goes to its destination.
 Each partition has one header slot of two beats. Both beats are written into
 the slot, and the header is released as two consecutive ``in_`` beats with
 ``in_header`` = 1 when the slot is full and the partition's token count is not
-0. A header whose second beat reaches the dispatcher while a token waits
-starts its release in that cycle. Each trunk releases one header at a time,
-the lowest partition first, and a release takes the trunk for two cycles.
+0. The release starts in the cycle in which the second beat reaches the
+dispatcher while a token waits, or in which the token reaches the dispatcher
+while the slot is full. Each trunk releases one header at a time, the lowest
+partition first, and a release takes the trunk for two cycles.
 
-A beat waits in the head register, and the whole input with it, when it is:
+A beat waits in the input buffer, and the whole input with it, when it is:
 
 * a payload beat for a partition with no credit, or for a trunk that is
   releasing a header;
@@ -100,17 +102,20 @@ partition number, ``stat_clear`` and the BIST command. Upwards they carry
 of every partition. The second station drives the four partitions of its
 trunk with one data bus and one ``in_valid`` each.
 
-===========================================================  ======
-Path (rising edges, transfer at the west port is edge 0)     Cycles
-===========================================================  ======
-payload beat, west port to the partition sampling ``in_``    4
-header, second beat at the west port to first header beat    4
-header, first beat to first header beat, beats adjacent      5
-BIST command, sequencer register to partition ``bist_``      2
-partition flag to the dispatcher, decoder or sequencer       2
-===========================================================  ======
+==========================================================  ======
+Path (rising edges)                                         Cycles
+==========================================================  ======
+payload beat, west port to the partition sampling ``in_``   4
+header, second beat at the west port to first header beat   4
+header, first beat to first header beat, beats adjacent     5
+``hdr_ready`` sampled to first header beat, slot full       5
+BIST command, sequencer register to partition ``bist_``     2
+partition flag to the dispatcher, decoder or sequencer      2
+==========================================================  ======
 
-The header figures hold when the slot is empty, a token waits and the trunk
+Each figure counts from the rising edge at which the first event is sampled
+to the one at which the partition samples the beat. The header figures from
+the west port hold when the slot is empty, a token waits and the trunk
 releases no other header. A payload beat right behind a released header on the
 same trunk waits up to two cycles. West port to east port is these 4 cycles
 plus the partition's latency.
@@ -118,17 +123,19 @@ plus the partition's latency.
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The configuration decoder holds one packet and answers it with one two-beat
-status packet. The status output takes a packet only when both of its beat
-registers are free, so one packet can leave every three cycles.
+The configuration decoder holds one packet, forms its answer in an answer
+register in the next cycle (an accepted BIST start when its run has ended)
+and hands it to the status output, which sends it as two beats. The status
+output takes a packet only when both of its beat registers are free, so one
+packet can leave every three cycles.
 
 A read status answer gathers the partitions' ``stat_error`` as they arrive
 over the stations, with the top's channel and kind flags, and clears them in
-the cycle in which the answer is handed to the status output. The top's flags
-are exact in stream order. A partition's flags are two cycles old at the top,
-and ``stat_clear`` reaches the partition two cycles after the answer, so an
-error raised in the partition within those four cycles is cleared unreported.
-A read status is exact when the stream before it has drained.
+the cycle in which the answer is formed. The top's flags are exact in stream
+order. A partition's flags are two cycles old at the top, and ``stat_clear``
+reaches the partition two cycles after the answer, so an error raised in the
+partition within those four cycles is cleared unreported. A read status is
+exact when the stream before it has drained.
 
 A BIST start is accepted when every destination is idle (no header waits
 for its payload and no header is half sent). Otherwise it is refused with
@@ -321,11 +328,11 @@ is given in :doc:`interface`.
 Clock gates (``wdec_clock_gate``) switch off the registers of idle lanes.
 Each lane has one gate, open while its partition holds a block. The macros'
 address, data and enables come from the partition's BIST command register
-while the ``bist_en`` port is 1. The select is that port itself, so that a
-case analysis on it picks the functional or the BIST paths. The fail flags
+while the ``bist_en`` port is 1. The select is that port itself, and both
+sides of the select are timed in every mode. The fail flags
 clear in the first cycle of ``bist_en``.
 Macros that are not read or written have their chip enable low and draw no
-dynamic power. The macros' clock pins are clocked about 40 ps ahead of the
+dynamic power. The macros' clock pins are clocked at the mean arrival of the
 lane registers (see Budgets).
 
 Budgets
@@ -360,11 +367,12 @@ the top's port buffer and the 5.4 um of the east strip to the top's 320 ps.
 In ``shift`` the north edge's 2 ns budget gains 300 ps for the wire from the
 north edge along the west strip to the farthest partition.
 
-The paths into and out of the macros must keep 90 ps in ``func``. At
-placement with ideal clocks the macro to register paths keep 94 ps and the
-register to macro paths 80 ps. A lead of the macros' clock moves time from
-the second to the first, so its size is set at clock tree synthesis from
-these two figures, and with them it is close to 0.
+The paths into and out of the macros must keep 90 ps in ``func``. Placement
+and repair aim at that margin directly: during those steps the macros' clock
+pins are taken 90 ps late, and paths into them get 180 ps more setup
+uncertainty. At placement with ideal clocks the macro to register paths keep
+111 ps and the register to macro paths 108 ps, so the clock tree is to clock
+the macros at the mean arrival of the lane registers, with no lead.
 
 Floorplan
 ---------
@@ -413,8 +421,10 @@ A lane with its two macros takes a pitch of 45.090 um.
 
 The top's die is the partition's width plus a west strip of 30.024 um, an
 east strip of 4.32 um and margins of 1.08 um, 373.518 um wide, and 1.25 times
-that, 466.830 um, tall. Eight partitions and seven channels of 11.88 um
-(44 rows) make a column of 437.4 um, centred in the core. The top's first
+that, 466.830 um, tall. Eight partitions and seven channels of 11.976 um
+make a column of 438.1 um, centred in the core. The channel is the widest
+under 12 um at which every partition's M4 pins fall on the top's M4 tracks
+(a pitch of 56.256 um, a multiple of 0.048 um). The top's first
 synthesis (25,348 cells, 3,730 um2) fills 27% of the west strip, which also
 carries the two trunks.
 

@@ -24,11 +24,11 @@ module auklet_wdec (
 );
 
     // reset fan-out
-    wire [6:0] unit_rst_n;
+    wire [8:0] unit_rst_n;
     wire [7:0] part_rst_n;
 
     wdec_reset #(
-        .UNITS (7),
+        .UNITS (9),
         .PARTS (8)
     ) u_reset (
         .clk        (clk),
@@ -41,6 +41,7 @@ module auklet_wdec (
     // west input
     wire         beat_valid;
     wire [2:0]   beat_dest;
+    wire [7:0]   beat_select;
     wire [255:0] beat_data;
     wire         beat_suspect;
     wire         beat_take;
@@ -56,6 +57,7 @@ module auklet_wdec (
         .west_in_data  (west_in_data),
         .beat_valid    (beat_valid),
         .beat_dest     (beat_dest),
+        .beat_select   (beat_select),
         .beat_data     (beat_data),
         .beat_suspect  (beat_suspect),
         .beat_take     (beat_take),
@@ -98,6 +100,7 @@ module auklet_wdec (
         .rst_n          (unit_rst_n[1]),
         .beat_valid     (beat_valid),
         .beat_dest      (beat_dest),
+        .beat_select    (beat_select),
         .beat_data      (beat_data),
         .beat_suspect   (beat_suspect),
         .beat_take      (beat_take),
@@ -240,7 +243,7 @@ module auklet_wdec (
         .UP_WIDTH      (60)
     ) u_south_station1 (
         .clk              (clk),
-        .rst_n            (unit_rst_n[5]),
+        .rst_n            (unit_rst_n[6]),
         .down_valid_in    (south_mid_valid),
         .down_data_in     (south_mid_data),
         .down_control_in  (south_mid_control),
@@ -281,7 +284,7 @@ module auklet_wdec (
         .UP_WIDTH      (60)
     ) u_north_station0 (
         .clk              (clk),
-        .rst_n            (unit_rst_n[6]),
+        .rst_n            (unit_rst_n[7]),
         .down_valid_in    (north_valid),
         .down_data_in     (north_data),
         .down_control_in  ({north_header, north_dest, error_clear, bist_en, bist_valid, bist_write, bist_addr, bist_data, bist_compare, bist_expect}),
@@ -298,7 +301,7 @@ module auklet_wdec (
         .UP_WIDTH      (60)
     ) u_north_station1 (
         .clk              (clk),
-        .rst_n            (unit_rst_n[6]),
+        .rst_n            (unit_rst_n[8]),
         .down_valid_in    (north_mid_valid),
         .down_data_in     (north_mid_data),
         .down_control_in  (north_mid_control),

@@ -21,7 +21,7 @@ module wdec_config (
     output wire        packet_valid,
     input  wire        packet_ready,
     output wire [63:0] packet_head,
-    output reg  [63:0] packet_data
+    output wire [63:0] packet_data
 );
 
     localparam OP_ECHO = 8'h00;
@@ -40,15 +40,26 @@ module wdec_config (
     reg [63:0] word;
     reg        idle;
 
+    reg        answer_valid;
+    reg        answer_bist;
+    reg [63:0] answer_head;
+    reg [63:0] answer_data;
+
     reg [7:0]  answer_type;
+    reg [63:0] answer_value;
 
     wire take;
     wire bist_run;
+    wire form;
     wire answered;
 
     assign request_ready = ~pending;
     assign take = request_valid & ~pending;
     assign bist_run = (opcode == OP_BIST_START) & idle;
+
+    // an accepted BIST start is answered by its result
+    assign form = pending & ~answer_valid & (~bist_run | bist_done);
+    assign answered = answer_valid & packet_ready;
 
     // request register, one packet at a time
     always @(posedge clk) begin
@@ -64,7 +75,7 @@ module wdec_config (
             tag <= request_tag;
             word <= request_word;
             idle <= request_idle;
-        end else if (answered) begin
+        end else if (form) begin
             pending <= 1'b0;
         end
     end
@@ -82,37 +93,52 @@ module wdec_config (
         case (opcode)
             OP_ECHO: begin
                 answer_type = TYPE_ECHO;
-                packet_data = word;
+                answer_value = word;
             end
             OP_READ_STATUS: begin
                 answer_type = TYPE_STATUS;
-                packet_data = {30'd0, top_error, part_error};
+                answer_value = {30'd0, top_error, part_error};
             end
             OP_BIST_START: begin
                 answer_type = idle ? TYPE_BIST_RUN : TYPE_BIST_REFUSED;
-                packet_data = idle ? bist_result : 64'd0;
+                answer_value = idle ? bist_result : 64'd0;
             end
             default: begin
                 answer_type = TYPE_UNKNOWN;
-                packet_data = word;
+                answer_value = word;
             end
         endcase
     end
 
-    // an accepted BIST start is answered by its result
-    assign packet_valid = pending & (~bist_run | bist_done);
-    assign packet_head = {answer_type, tag, 48'd0};
-    assign answered = packet_valid & packet_ready;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            answer_valid <= 1'b0;
+            answer_bist <= 1'b0;
+            answer_head <= 64'd0;
+            answer_data <= 64'd0;
+        end else if (form) begin
+            answer_valid <= 1'b1;
+            answer_bist <= bist_run;
+            answer_head <= {answer_type, tag, 48'd0};
+            answer_data <= answer_value;
+        end else if (answered) begin
+            answer_valid <= 1'b0;
+        end
+    end
 
-    // flags are cleared in the cycle of the answer, so a flag raised in that cycle survives
-    assign error_clear = answered & (opcode == OP_READ_STATUS);
+    // flags are sampled and cleared in the same cycle, so a flag raised in that cycle survives
+    assign error_clear = form & (opcode == OP_READ_STATUS);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             bist_taken <= 1'b0;
         end else begin
-            bist_taken <= answered & bist_run;
+            bist_taken <= answered & answer_bist;
         end
     end
+
+    assign packet_valid = answer_valid;
+    assign packet_head = answer_head;
+    assign packet_data = answer_data;
 
 endmodule

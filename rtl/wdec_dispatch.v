@@ -4,6 +4,7 @@ module wdec_dispatch (
 
     input  wire         beat_valid,
     input  wire [2:0]   beat_dest,
+    input  wire [7:0]   beat_select,
     input  wire [255:0] beat_data,
     input  wire         beat_suspect,
     output wire         beat_take,
@@ -43,10 +44,10 @@ module wdec_dispatch (
 
     integer p;
     integer q;
+    integer r;
 
     // framing, one machine a destination
     reg [1:0]  frame_state [0:7];
-    reg [7:0]  second;
     reg [13:0] current_beats [0:7];
     reg [13:0] pending_beats [0:7];
     reg [7:0]  pending_last;
@@ -85,15 +86,28 @@ module wdec_dispatch (
     assign beats = {1'b0, beat_data[215:203]} + {13'd0, |beat_data[202:200]};
     assign north_side = beat_dest[2];
 
-    assign state_now = frame_state[beat_dest];
-    assign is_second = second[beat_dest];
+    // destination lookups through the one-hot select, to keep the decoder off the take path
+    reg [1:0] state_select;
+
+    always @* begin
+        state_select = 2'd0;
+        for (r = 0; r < 8; r = r + 1) begin
+            state_select = state_select | ({2{beat_select[r]}} & frame_state[r]);
+        end
+    end
+
+    assign state_now = state_select;
+
+    // a half-filled slot means the next beat of that destination is the header's second beat
+    assign is_second = |(slot_half & beat_select);
     assign at_header = ~is_second & ((state_now == F_IDLE) | (state_now == F_PENDING));
     assign is_payload = ~is_second & ((state_now == F_PAYLOAD) | (state_now == F_LAST));
     assign is_first = at_header & (kind == KIND_HEADER);
     assign is_config = at_header & (kind == KIND_CONFIG);
     assign is_unknown = at_header & (kind != KIND_HEADER) & (kind != KIND_CONFIG);
 
-    // release start, lowest partition first; a header whose second beat is here goes straight on
+    // release start, lowest partition first; a header whose second beat is here, or a token
+    // that arrives now, starts it at once
     wire [7:0] arriving;
     wire [7:0] candidate;
     reg        south_start;
@@ -101,12 +115,12 @@ module wdec_dispatch (
     reg        north_start;
     reg [1:0]  north_start_part;
 
-    assign arriving = {8{beat_valid & is_second}} & (8'd1 << beat_dest);
+    assign arriving = {8{beat_valid}} & slot_half & beat_select;
 
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : gen_candidate
-            assign candidate[g] = (slot_full[g] | arriving[g]) & (tokens[g] != 2'd0);
+            assign candidate[g] = (slot_full[g] | arriving[g]) & ((tokens[g] != 2'd0) | token[g]);
         end
     endgenerate
 
@@ -136,24 +150,35 @@ module wdec_dispatch (
     assign south_busy = south_start | south_release;
     assign north_busy = north_start | north_release;
     assign trunk_free = north_side ? ~north_busy : ~south_busy;
-    assign has_credit = credits[beat_dest] != 4'd0;
-    assign slot_free = ~slot_half[beat_dest] & ~slot_full[beat_dest];
 
-    // a beat for a partition without credit, or a header for a full slot, holds the whole stream
-    assign beat_take = beat_valid & ((is_payload & has_credit & trunk_free) | (is_first & slot_free) | is_second | (is_config & request_ready) | is_unknown);
+    wire [7:0] credit_left;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : gen_credit_left
+            assign credit_left[g] = credits[g] != 4'd0;
+        end
+    endgenerate
+
+    assign has_credit = |(credit_left & beat_select);
+    assign slot_free = ~|((slot_half | slot_full) & beat_select);
 
     wire take_payload;
     wire take_first;
     wire take_second;
+    wire take_config;
     wire take_unknown;
 
-    assign take_payload = beat_take & is_payload;
-    assign take_first = beat_take & is_first;
-    assign take_second = beat_take & is_second;
-    assign take_unknown = beat_take & is_unknown;
+    assign take_payload = beat_valid & is_payload & has_credit & trunk_free;
+    assign take_first = beat_valid & is_first & slot_free;
+    assign take_second = beat_valid & is_second;
+    assign take_config = beat_valid & is_config & request_ready;
+    assign take_unknown = beat_valid & is_unknown;
+
+    // a beat for a partition without credit, or a header for a full slot, holds the whole stream
+    assign beat_take = take_payload | take_first | take_second | take_config | take_unknown;
 
     // configuration packets
-    assign all_idle = (frame_state[0] == F_IDLE) & (frame_state[1] == F_IDLE) & (frame_state[2] == F_IDLE) & (frame_state[3] == F_IDLE) & (frame_state[4] == F_IDLE) & (frame_state[5] == F_IDLE) & (frame_state[6] == F_IDLE) & (frame_state[7] == F_IDLE) & (second == 8'd0);
+    assign all_idle = (frame_state[0] == F_IDLE) & (frame_state[1] == F_IDLE) & (frame_state[2] == F_IDLE) & (frame_state[3] == F_IDLE) & (frame_state[4] == F_IDLE) & (frame_state[5] == F_IDLE) & (frame_state[6] == F_IDLE) & (frame_state[7] == F_IDLE) & (slot_half == 8'd0);
 
     assign request_valid = beat_valid & is_config;
     assign request_opcode = beat_data[247:240];
@@ -168,7 +193,6 @@ module wdec_dispatch (
     // framing
     always @(posedge clk) begin
         if (!rst_n) begin
-            second <= 8'd0;
             pending_last <= 8'd0;
             for (p = 0; p < 8; p = p + 1) begin
                 frame_state[p] <= F_IDLE;
@@ -177,12 +201,8 @@ module wdec_dispatch (
             end
         end else begin
             for (p = 0; p < 8; p = p + 1) begin
-                if (beat_dest == p[2:0]) begin
-                    if (take_second) begin
-                        second[p] <= 1'b0;
-                    end
+                if (beat_select[p]) begin
                     if (take_first) begin
-                        second[p] <= 1'b1;
                         case (frame_state[p])
                             F_IDLE: begin
                                 pending_beats[p] <= beats;
@@ -230,7 +250,8 @@ module wdec_dispatch (
         end
     end
 
-    // header slots
+    // header slots; an empty slot may take any header-kind beat of its partition, so the
+    // data enables stay clear of the take logic
     always @(posedge clk) begin
         if (!rst_n) begin
             for (p = 0; p < 8; p = p + 1) begin
@@ -239,10 +260,10 @@ module wdec_dispatch (
             end
         end else begin
             for (p = 0; p < 8; p = p + 1) begin
-                if (take_first & (beat_dest == p[2:0])) begin
+                if (beat_valid & beat_select[p] & ~slot_half[p] & ~slot_full[p] & (kind == KIND_HEADER)) begin
                     slot_first[p] <= beat_data;
                 end
-                if (take_second & (beat_dest == p[2:0])) begin
+                if (beat_valid & beat_select[p] & slot_half[p]) begin
                     slot_second[p] <= beat_data;
                 end
             end
@@ -260,9 +281,9 @@ module wdec_dispatch (
             slot_full <= 8'd0;
         end else begin
             for (p = 0; p < 8; p = p + 1) begin
-                if (take_first & (beat_dest == p[2:0])) begin
+                if (take_first & beat_select[p]) begin
                     slot_half[p] <= 1'b1;
-                end else if (take_second & (beat_dest == p[2:0])) begin
+                end else if (take_second & beat_select[p]) begin
                     slot_half[p] <= 1'b0;
                     slot_full[p] <= 1'b1;
                 end else if (released[p]) begin
@@ -273,6 +294,10 @@ module wdec_dispatch (
     end
 
     // tokens and credits
+    wire [7:0] spent;
+
+    assign spent = {8{take_payload}} & beat_select;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             for (p = 0; p < 8; p = p + 1) begin
@@ -281,8 +306,16 @@ module wdec_dispatch (
             end
         end else begin
             for (p = 0; p < 8; p = p + 1) begin
-                tokens[p] <= tokens[p] + {1'b0, token[p]} - {1'b0, released[p]};
-                credits[p] <= credits[p] + {3'd0, credit[p]} - {3'd0, take_payload & (beat_dest == p[2:0])};
+                if (token[p] & ~released[p]) begin
+                    tokens[p] <= tokens[p] + 2'd1;
+                end else if (~token[p] & released[p]) begin
+                    tokens[p] <= tokens[p] - 2'd1;
+                end
+                if (credit[p] & ~spent[p]) begin
+                    credits[p] <= credits[p] + 4'd1;
+                end else if (~credit[p] & spent[p]) begin
+                    credits[p] <= credits[p] - 4'd1;
+                end
             end
         end
     end
@@ -312,24 +345,29 @@ module wdec_dispatch (
             south_valid <= 1'b0;
             south_header <= 1'b0;
             south_dest <= 2'd0;
+        end else begin
+            south_valid <= south_start | south_release | (take_payload & ~north_side);
+            south_header <= south_start | south_release;
+            if (south_start) begin
+                south_dest <= south_start_part;
+            end else if (south_release) begin
+                south_dest <= south_release_part;
+            end else begin
+                south_dest <= beat_dest[1:0];
+            end
+        end
+    end
+
+    // the data follows the head beat of this trunk whether or not it is taken, valid qualifies it
+    always @(posedge clk) begin
+        if (!rst_n) begin
             south_data <= 256'd0;
         end else if (south_start) begin
-            south_valid <= 1'b1;
-            south_header <= 1'b1;
-            south_dest <= south_start_part;
             south_data <= slot_first[{1'b0, south_start_part}];
         end else if (south_release) begin
-            south_valid <= 1'b1;
-            south_header <= 1'b1;
-            south_dest <= south_release_part;
             south_data <= slot_second[{1'b0, south_release_part}];
-        end else if (take_payload & ~north_side) begin
-            south_valid <= 1'b1;
-            south_header <= 1'b0;
-            south_dest <= beat_dest[1:0];
+        end else if (beat_valid & ~north_side) begin
             south_data <= beat_data;
-        end else begin
-            south_valid <= 1'b0;
         end
     end
 
@@ -338,24 +376,29 @@ module wdec_dispatch (
             north_valid <= 1'b0;
             north_header <= 1'b0;
             north_dest <= 2'd0;
+        end else begin
+            north_valid <= north_start | north_release | (take_payload & north_side);
+            north_header <= north_start | north_release;
+            if (north_start) begin
+                north_dest <= north_start_part;
+            end else if (north_release) begin
+                north_dest <= north_release_part;
+            end else begin
+                north_dest <= beat_dest[1:0];
+            end
+        end
+    end
+
+    // the data follows the head beat of this trunk whether or not it is taken, valid qualifies it
+    always @(posedge clk) begin
+        if (!rst_n) begin
             north_data <= 256'd0;
         end else if (north_start) begin
-            north_valid <= 1'b1;
-            north_header <= 1'b1;
-            north_dest <= north_start_part;
             north_data <= slot_first[{1'b1, north_start_part}];
         end else if (north_release) begin
-            north_valid <= 1'b1;
-            north_header <= 1'b1;
-            north_dest <= north_release_part;
             north_data <= slot_second[{1'b1, north_release_part}];
-        end else if (take_payload & north_side) begin
-            north_valid <= 1'b1;
-            north_header <= 1'b0;
-            north_dest <= beat_dest[1:0];
+        end else if (beat_valid & north_side) begin
             north_data <= beat_data;
-        end else begin
-            north_valid <= 1'b0;
         end
     end
 
