@@ -20,9 +20,9 @@ $(TOP)/synth.v: $(call stamps,tools/synth_top.tcl $(TOP_SDC) $(TOP_RTL) designs/
 
 # layout stages: level, folder, stage, input, script, further inputs
 define stage
-$(2)/$(3).odb: $$(call stamps,$(4) $(5) $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).sdc constraints/$(1).func.sdc $$(wildcard $(HOOKS)/*.tcl) $(6))
+$(2)/$(3).odb: $$(call stamps,$(4) $(5) $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).sdc $$(wildcard constraints/$(1).*.sdc) $$(wildcard $(HOOKS)/*.tcl) $(6))
 	@mkdir -p $(2)/logs
-	FLOW_LEVEL=$(1) FLOW_IN=$(4) FLOW_OUT=$$@ FLOW_SDC=constraints/$(1).func.sdc FLOW_HOOKS=$(HOOKS) \
+	FLOW_LEVEL=$(1) FLOW_IN=$(4) FLOW_OUT=$$@ FLOW_HOOKS=$(HOOKS) \
 	FLOW_PARTITION_LEF=$(PART)/wdec_partition.lef FLOW_PARTITION_LIB=$(PART)/wdec_partition_slow.lib \
 		$(PNR) $(5) > $(2)/logs/$(3).log 2>&1 || { tail -40 $(2)/logs/$(3).log; exit 1; }
 endef
@@ -43,11 +43,11 @@ $(eval $(call level_stages,auklet_wdec,$(TOP),$(PART)/wdec_partition.lef $(PART)
 $(PART)/3_3_place.def $(TOP)/3_3_place.def: %.def: %.odb
 
 # partition views for the top: abstract from the slow session, timing one corner a session
-$(PART)/wdec_partition.lef $(PART)/wdec_partition_slow.lib: $(call stamps,$(PART)/3_3_place.odb flow/abstract.tcl $(FLOW_COMMON) $(PART_SETTINGS))
+$(PART)/wdec_partition.lef $(PART)/wdec_partition_slow.lib: $(call stamps,$(PART)/3_3_place.odb flow/abstract.tcl $(FLOW_COMMON) $(PART_SETTINGS) $(PART_SDC))
 	SDC_TIMING_VIEW=1 FLOW_LEVEL=wdec_partition FLOW_IN=$(PART)/3_3_place.odb FLOW_CORNER=SS FLOW_SDC=constraints/wdec_partition.func.sdc \
 	FLOW_VIEW_LIB=$(PART)/wdec_partition_slow.lib FLOW_VIEW_LEF=$(PART)/wdec_partition.lef FLOW_HOOKS=$(HOOKS) \
 		$(PNR) flow/abstract.tcl > $(PART)/logs/4_views_slow.log 2>&1 || { tail -40 $(PART)/logs/4_views_slow.log; exit 1; }
-$(PART)/wdec_partition_fast.lib $(PART)/wdec_partition_typical.lib: $(PART)/wdec_partition_%.lib: $(call stamps,$(PART)/3_3_place.odb flow/abstract.tcl $(FLOW_COMMON) $(PART_SETTINGS))
+$(PART)/wdec_partition_fast.lib $(PART)/wdec_partition_typical.lib: $(PART)/wdec_partition_%.lib: $(call stamps,$(PART)/3_3_place.odb flow/abstract.tcl $(FLOW_COMMON) $(PART_SETTINGS) $(PART_SDC))
 	SDC_TIMING_VIEW=1 FLOW_LEVEL=wdec_partition FLOW_IN=$(PART)/3_3_place.odb FLOW_CORNER=$(if $(filter fast,$*),FF,TT) FLOW_SDC=constraints/wdec_partition.func.sdc \
 	FLOW_VIEW_LIB=$@ FLOW_HOOKS=$(HOOKS) \
 		$(PNR) flow/abstract.tcl > $(PART)/logs/4_views_$*.log 2>&1 || { tail -40 $(PART)/logs/4_views_$*.log; exit 1; }
