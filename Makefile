@@ -26,7 +26,6 @@ FORCE:
 
 FLOW_COMMON := flow/load.tcl
 PART_SETTINGS := flow/wdec_partition.settings.tcl
-TOP_SETTINGS := flow/auklet_wdec.settings.tcl
 PART_SDC := constraints/wdec_partition.sdc constraints/wdec_partition.func.sdc
 TOP_SDC := constraints/auklet_wdec.sdc constraints/auklet_wdec.func.sdc
 
@@ -35,7 +34,7 @@ all: place
 include tools/flow.mk
 
 synth: $(PART)/synth.v $(TOP)/synth.v
-partition: $(PART)/3_3_place.def $(PART)/wdec_partition.lef
+partition: $(PART)/3_3_place.def $(PART)/wdec_partition.lef $(addprefix $(PART)/wdec_partition_,slow.lib typical.lib fast.lib)
 top: $(TOP)/3_3_place.def
 place: partition top
 

@@ -17,16 +17,17 @@ set_timing_derate -late -net_delay 1.05
 
 # test controls per mode
 if {$sdc_mode eq "shift"} {
-    # shift: scan muxes select the chain, every clock gate is open and the reset synchronizer is bypassed
+    # in shift the scan muxes select the chains, every clock gate is open and the reset synchronizer is bypassed
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
-    # func and bist: functional capture paths, clock gates under their enables
+    # in func and bist the flops capture functional data and the clock gates follow their enables
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 }
 
-# drivers and loads; a timing view is written without drivers, which it would count into every arc
+# drivers and loads
+# a timing view is written without drivers, which it would count into every arc
 if {![info exists ::env(SDC_TIMING_VIEW)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }

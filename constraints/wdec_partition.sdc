@@ -21,23 +21,17 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
 # test controls per mode
 if {$sdc_mode eq "shift"} {
-    # shift: scan muxes select the chain and every clock gate is open
+    # in shift the scan muxes select the chains and every clock gate is open
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
-    # func and bist: functional capture paths, clock gates under their enables
+    # in func and bist the flops capture functional data and the clock gates follow their enables
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 }
 
-# bist_en selects the macros' address and data sources: the lane side in func, the BIST side in bist
-if {$sdc_mode eq "func"} {
-    set_case_analysis 0 [get_ports bist_en]
-} elseif {$sdc_mode eq "bist"} {
-    set_case_analysis 1 [get_ports bist_en]
-}
-
-# drivers and loads; a timing view is written without drivers, which it would count into every arc
+# drivers and loads
+# a timing view is written without drivers, which it would count into every arc
 if {![info exists ::env(SDC_TIMING_VIEW)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }

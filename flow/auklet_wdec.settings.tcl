@@ -4,6 +4,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL*
 set block_lefs [list $::env(FLOW_PARTITION_LEF)]
 set block_libs [list $::env(FLOW_PARTITION_LIB)]
 
+# timing, one scene for each sign-off mode
+set timing_modes {func bist shift}
+
 # floorplan
 set row_height 0.270
 set site_width 0.054

@@ -3,6 +3,8 @@ source flow/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+macro_margins 1
+
 # electrical repair, legal placement, then setup repair at ideal clocks
 hook repair
 repair_design
@@ -13,10 +15,12 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+macro_margins 0
 estimate_parasitics -placement
-report_worst_slack -max
-report_tns
 report_design_area
+foreach mode $timing_modes {
+    puts "mode $mode: worst slack [format %.2f [worst_slack -max -scene $mode]], total negative slack [format %.2f [total_negative_slack -max -scene $mode]]"
+}
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 

@@ -34,9 +34,40 @@ if {[file extension $::env(FLOW_IN)] eq ".odb"} {
     link_design $level
 }
 
-read_sdc $::env(FLOW_SDC)
+# each sign-off mode is a scene of its own, so that every step times all of them,
+# unless a stage names one constraints file
+if {[info exists ::env(FLOW_SDC)]} {
+    read_sdc $::env(FLOW_SDC)
+} else {
+    set libraries [lmap library [get_libs *] {get_name $library}]
+    foreach mode $timing_modes {
+        read_sdc -mode $mode constraints/$level.$mode.sdc
+    }
+    foreach mode $timing_modes {
+        define_scene $mode -mode $mode -liberty $libraries
+    }
+}
 source $kit/setRC.tcl
 set_dont_use $dont_use
+
+# placement and repair aim at the 90 ps that the specification asks on paths out of and into
+# the table macros. Their clock pins are taken that much late, and paths into them get twice
+# that much more setup uncertainty. Reports go back to the constraints with macro_margins 0.
+proc macro_margins {on} {
+    global macro_margin setup_uncertainty timing_modes
+    if {![info exists macro_margin] || [info exists ::env(FLOW_SDC)]} {
+        return
+    }
+    set margin [expr {$on ? $macro_margin : 0}]
+    foreach mode $timing_modes {
+        set_mode $mode
+        foreach macro [get_cells -quiet -filter "ref_name == fakeram7_256x32" *] {
+            set pin [get_pins [get_full_name $macro]/clk]
+            set_clock_latency $margin $pin
+            set_clock_uncertainty -setup [expr {$setup_uncertainty + 2 * $margin}] $pin
+        }
+    }
+}
 
 # settings of the layout tool in use, kept apart from these scripts
 proc hook {name} {

@@ -4,6 +4,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL*
 set block_lefs {}
 set block_libs {}
 
+# timing, one scene for each sign-off mode
+set timing_modes {func bist shift}
+set setup_uncertainty 27
+
 # floorplan
 set row_height 0.270
 set site_width 0.054
@@ -30,6 +34,7 @@ set strap_m6_pitch 5.400
 set strap_m6_offset 0.513
 
 # placement
+set macro_margin 90
 set place_density 0.70
 set signal_layers M2-M6
 set clock_layers M4-M6

@@ -4,3 +4,13 @@ t01,2026-12-25,auklet_wdec,detailed placement (check failed),-237.9,,,0.099 (pla
 t02,2026-12-25,auklet_wdec,detailed placement,+119.0,0,,0.099 (placement density),,124239,45d2838 + working tree
 p02,2026-12-25,wdec_partition,detailed placement,+33.1,0,,0.099 (placement density),,10245,45d2838 + working tree
 t03,2026-12-25,auklet_wdec,detailed placement,+95.0,0,,0.100 (placement density),,124225,45d2838 + working tree
+p03,2026-12-25,wdec_partition,detailed placement,+42.6,0,,0.099 (placement density),,10176,ca27ef1 + working tree
+t04,2026-12-25,auklet_wdec,detailed placement,+84.7,0,,0.099 (placement density),,124223,ca27ef1 + working tree
+p04,2026-12-25,wdec_partition,detailed placement,+37.1,0,,0.099 (placement density),,10473,b608f1f + working tree
+p05,2026-12-25,wdec_partition,detailed placement,func +24.7 / bist -46.7,bist -402.6,,0.099 (placement density),,10198,b608f1f + working tree
+p06,2026-12-25,wdec_partition,detailed placement,+49.4,0,,0.099 (placement density),,10272,b608f1f + working tree
+t06,2026-12-25,auklet_wdec,detailed placement,-14.2,-41.0,,0.099 (placement density),,124207,b608f1f + working tree
+p07,2026-12-25,wdec_partition,detailed placement,+28.5,0,,0.099 (placement density),,10205,b608f1f + working tree
+t07,2026-12-25,auklet_wdec,detailed placement,+90.8,0,,0.099 (placement density),,124206,b608f1f + working tree
+p08,2026-12-25,wdec_partition,detailed placement,+20.2,0,,0.099 (placement density),,10187,b608f1f + working tree
+t08,2026-12-25,auklet_wdec,detailed placement,+85.6,0,,0.099 (placement density),,124375,b608f1f + working tree
