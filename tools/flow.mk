@@ -64,3 +64,10 @@ $(BUILD)/%/eqcheck.pass: $(call stamps,tools/eqcheck.sh) $(BUILD)/%/3_3_place.od
 	tools/eqcheck.sh $* $(BUILD)/$* $(THREADS)
 	touch $@
 .PHONY: equivalence
+
+# tools that the machine must provide
+check-tools:
+	@for command in gatesyn laypnr eqcheck poppy openroad klayout signoff; do \
+		command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
+.PHONY: check-tools
