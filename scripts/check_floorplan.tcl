@@ -410,7 +410,8 @@ while {[gets $handle line] >= 0} {
     } elseif {[regexp {^END NETS} $line]} {
         break
     } elseif {$in_nets} {
-        foreach {- layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+        # a point with a via alone is no wire on that layer, as the router's pin access shows on M1
+        foreach {- layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)\s+\([^)]*\)\s*(?:\(|RECT)} $line] {
             dict incr wire_layers $layer
         }
     }

@@ -1,15 +1,44 @@
 #!/usr/bin/env -S openroad -no_init -no_splash -exit
 
-# with no level given, check each level's placed design in a session of its own
+set slvt_max [expr {[info exists ::env(CHECK_SLVT_MAX_PCT)] ? $::env(CHECK_SLVT_MAX_PCT) : 25.0}]
+
+# with no level given, check each level in a session of its own, then the whole design with
+# each partition counted once for every instance
 if {![info exists ::env(CHECK_LEVEL)]} {
-    set status 0
-    foreach level {wdec_partition auklet_wdec} {
+    set passed 0
+    set failed 0
+    set copies {wdec_partition 8 auklet_wdec 1}
+    set slvt 0
+    set total 0
+    dict for {level count} $copies {
         set ::env(CHECK_LEVEL) $level
-        if {[catch {exec openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr}]} {
-            set status 1
+        if {[info exists ::env(CHECK_DEF_$level)]} {
+            set ::env(CHECK_DEF) $::env(CHECK_DEF_$level)
+        } else {
+            unset -nocomplain ::env(CHECK_DEF)
         }
+        catch {exec openroad -no_init -no_splash -exit [info script] 2>@1} log
+        puts $log
+        incr passed [llength [regexp -all -line -inline {^pass } $log]]
+        incr failed [llength [regexp -all -line -inline {^FAIL } $log]]
+        if {![regexp -line "^$level: \\d+ RVT, \\d+ LVT, (\\d+) SLVT of (\\d+) cells" $log -> level_slvt level_total]} {
+            puts "FAIL slvt_share/$level: no count"
+            incr failed
+            continue
+        }
+        incr slvt [expr {$count * $level_slvt}]
+        incr total [expr {$count * $level_total}]
     }
-    exit $status
+    set share [expr {$total ? 100.0 * $slvt / $total : 100.0}]
+    if {$total > 0 && $share <= $slvt_max} {
+        puts "pass slvt_share/design: [format %.1f $share]% SLVT of $total cells, at most $slvt_max%"
+        incr passed
+    } else {
+        puts "FAIL slvt_share/design: [format %.1f $share]% SLVT of $total cells, at most $slvt_max%"
+        incr failed
+    }
+    puts "$passed passed, $failed failed"
+    exit [expr {$failed > 0}]
 }
 
 set level $::env(CHECK_LEVEL)
@@ -17,7 +46,6 @@ set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/
 if {![info exists ::env(FLOW_PARTITION_LEF)]} {
     set ::env(FLOW_PARTITION_LEF) build/wdec_partition/wdec_partition.lef
 }
-set slvt_max 25.0
 
 set kit $::env(FLOW_HOME)/platforms/asap7
 read_lef $kit/lef/asap7_tech_1x_201209.lef
@@ -45,10 +73,8 @@ set total [tcl::mathop::+ {*}[dict values $counts]]
 set share [expr {$total ? 100.0 * [dict get $counts SL] / $total : 0.0}]
 puts "$level: [dict get $counts R] RVT, [dict get $counts L] LVT, [dict get $counts SL] SLVT of $total cells"
 if {$total > 0 && $share <= $slvt_max} {
-    puts "pass slvt_share: [format %.1f $share]% SLVT, at most $slvt_max%"
-    puts "1 passed, 0 failed"
+    puts "pass slvt_share/$level: [format %.1f $share]% SLVT of $total cells, at most $slvt_max%"
     exit 0
 }
-puts "FAIL slvt_share: [format %.1f $share]% SLVT of $total cells, at most $slvt_max%"
-puts "0 passed, 1 failed"
+puts "FAIL slvt_share/$level: [format %.1f $share]% SLVT of $total cells, at most $slvt_max%"
 exit 1

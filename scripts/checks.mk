@@ -1,3 +1,6 @@
+# the timing checks run in the layout tool, which links from Liberty alone
+OWN_TCL ?= $(PNR)
+
 check-floorplan:
 	./scripts/check_floorplan.tcl
 
@@ -8,7 +11,7 @@ check-vt-share:
 	./scripts/check_vt_share.tcl
 
 check-macro-slack:
-	./scripts/check_macro_slack.tcl
+	$(OWN_TCL) scripts/check_macro_slack.tcl
 
 # each fault must fail its item, on a copy of the placed design or of the flow settings
 check-faults-%:

@@ -57,7 +57,7 @@ done
 
 # a signal wire above the top routing layer
 awk '/^NETS / { nets = 1 } /^END NETS/ { nets = 0 }
-     nets && !done && / NEW M3 / { sub(/ NEW M3 /, " NEW M8 "); done = 1 }
+     nets && !done && / NEW M3 \( [^)]*\) \(/ { sub(/ NEW M3 /, " NEW M8 "); done = 1 }
      nets && !done && /\+ USE SIGNAL/ { sub(/\+ USE SIGNAL/, "+ ROUTED M8 ( 1000 1000 ) ( 5000 * ) + USE SIGNAL"); done = 1 }
      { print }' "$def" > "$out/wire_high_layer.def"
 run_check "$out/wire_high_layer.def" "$settings" "$out/wire_high_layer.log"
@@ -77,11 +77,11 @@ judge scan_chains settings/scan_chains "$out/scan_chains.log"
 CHECK_LEVEL=$level CHECK_DEF=$def $openroad scripts/check_vt_share.tcl > "$out/vt_clean.log" 2>&1
 sed '/^COMPONENTS/,/^END COMPONENTS/ s/_ASAP7_75t_R /_ASAP7_75t_SL /' "$def" > "$out/slvt_swapped.def"
 CHECK_LEVEL=$level CHECK_DEF=$out/slvt_swapped.def $openroad scripts/check_vt_share.tcl > "$out/slvt_swapped.log" 2>&1
-if grep -q "^FAIL slvt_share:" "$out/vt_clean.log"; then
+if grep -q "^FAIL slvt_share/" "$out/vt_clean.log"; then
     echo "FAIL slvt_swapped: slvt_share fails on the clean copy too"
     missed=$((missed + 1))
-elif grep -q "^FAIL slvt_share:" "$out/slvt_swapped.log"; then
-    echo "pass slvt_swapped: $(grep -m1 "^FAIL slvt_share:" "$out/slvt_swapped.log")"
+elif grep -q "^FAIL slvt_share/" "$out/slvt_swapped.log"; then
+    echo "pass slvt_swapped: $(grep -m1 "^FAIL slvt_share/" "$out/slvt_swapped.log")"
     caught=$((caught + 1))
 else
     echo "FAIL slvt_swapped: slvt_share was not caught, see $out/slvt_swapped.log"

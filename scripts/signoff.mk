@@ -1,0 +1,67 @@
+# timing and drop checks run in the layout tool, which links from Liberty alone and times a flat
+# netlist of both levels in seconds
+OWN_TCL ?= $(PNR)
+OWN := $(BUILD)/own
+SIGNOFF_LOGS := $(OWN)/signoff
+SIGNOFF_CLEAN ?= 1
+
+# own checks on the final layout of both levels
+check-flat-timing:
+	$(OWN_TCL) scripts/flat_timing.tcl
+
+check-ir-bist:
+	$(OWN_TCL) scripts/check_ir_bist.tcl
+
+check-vt-share-final:
+	CHECK_DEF_wdec_partition=$(PART)/final.def CHECK_DEF_auklet_wdec=$(TOP)/final.def \
+	FLOW_PARTITION_LEF=$(PART)/final.lef ./scripts/check_vt_share.tcl
+
+check-floorplan-final:
+	status=0; for level in wdec_partition auklet_wdec; do \
+		CHECK_LEVEL=$$level CHECK_DEF=$(BUILD)/$$level/final.def \
+		FLOW_PARTITION_LEF=$(PART)/final.lef FLOW_PARTITION_LIB=$(PART)/final_slow.lib \
+			./scripts/check_floorplan.tcl || status=1; \
+	done; exit $$status
+
+check-scan-final:
+	$(MAKE) --no-print-directory check-scan DFT_PART_NETLIST=$(PART)/final.v DFT_TOP_NETLIST=$(TOP)/final.v
+
+check-reset-x-final:
+	$(MAKE) --no-print-directory check-reset-x DFT_PART_NETLIST=$(PART)/final.v DFT_TOP_NETLIST=$(TOP)/final.v
+
+# each fault must fail its check on a copy of the final layout or of a check's inputs
+check-own-faults:
+	OWN_TCL="$(OWN_TCL)" python3 tests/faults/own_faults.py --out $(OWN)/faults
+
+# both levels to GDS, sign-off of each level in turn, then every own check; every step runs,
+# and the target fails at the end if one of them failed
+signoff-build:
+	$(MAKE) --no-print-directory partition_final top_final
+
+signoff-partition:
+	signoff run signoff/wdec_partition.toml
+
+signoff-top:
+	signoff run signoff/auklet_wdec.toml
+
+SIGNOFF_STEPS := signoff-build signoff-partition signoff-top check-scan-final check-reset-x-final \
+	check-flat-timing check-macro-slack check-vt-share-final check-floorplan-final check-ir-bist
+
+signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(if $(filter 1,$(SIGNOFF_CLEAN)),$(MAKE) --no-print-directory clean)
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
+		grep -E "^(pass|FAIL) |^SIGNOFF |[0-9]+ passed, [0-9]+ failed" $(SIGNOFF_LOGS)/$$step.log | tail -40; \
+		[ $$result = pass ] || tail -5 $(SIGNOFF_LOGS)/$$step.log; \
+		echo "$$result $$step" >> $(SIGNOFF_LOGS)/summary.txt; \
+	done; \
+	echo "== summary, logs in $(SIGNOFF_LOGS)"; \
+	cat $(SIGNOFF_LOGS)/summary.txt; \
+	exit $$status
+
+.PHONY: check-flat-timing check-ir-bist check-vt-share-final check-floorplan-final check-scan-final \
+	check-reset-x-final check-own-faults signoff-build signoff-partition signoff-top signoff
