@@ -1,0 +1,59 @@
+# back end of both levels: tree, routes, ECO, fill, GDS, the partition's views
+# partition first, since the top reads its views and layout
+STREAM := klayout -zz -r flow/gds.py
+BACKEND_COMMON := $(FLOW_COMMON) flow/scenes.tcl
+PART_VIEWS := $(PART)/final.lef $(addprefix $(PART)/final_,slow.lib typical.lib fast.lib)
+
+# level, folder, stage, input, script, further inputs
+define backend_stage
+$(2)/$(3).odb: $$(call stamps,$(4) $(5) $(BACKEND_COMMON) flow/$(1).settings.tcl constraints/$(1).sdc $$(wildcard constraints/$(1).*.sdc) $$(wildcard $(HOOKS)/*.tcl) $(6))
+	@mkdir -p $(2)/logs
+	FLOW_LEVEL=$(1) FLOW_IN=$(4) FLOW_OUT=$$@ FLOW_HOOKS=$(HOOKS) \
+	FLOW_PARTITION_LEF=$(PART)/final.lef FLOW_PARTITION_LIB=$(PART)/final_slow.lib FLOW_PARTITION_LIB_FAST=$(PART)/final_fast.lib \
+	$$(if $$(ECO_SPEF_$(1)),FLOW_ECO_SPEF_DIR=$$(ECO_SPEF_$(1))) \
+		$(PNR) $(5) > $(2)/logs/$(3).log 2>&1 || { tail -40 $(2)/logs/$(3).log; exit 1; }
+endef
+
+define backend_level
+$(eval $(call backend_stage,$(1),$(2),4_1_cts,$(2)/3_3_place.odb,flow/cts.tcl,$(3)))
+$(eval $(call backend_stage,$(1),$(2),5_1_grt,$(2)/4_1_cts.odb,flow/global_route.tcl,$(3)))
+$(eval $(call backend_stage,$(1),$(2),5_2_route,$(2)/5_1_grt.odb,flow/detail_route.tcl,$(3)))
+$(eval $(call backend_stage,$(1),$(2),5_3_eco,$(2)/5_2_route.odb,flow/eco.tcl,$(3)))
+$(eval $(call backend_stage,$(1),$(2),6_final,$(2)/5_3_eco.odb,flow/finish.tcl,$(3)))
+$(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/6_final.odb
+endef
+$(eval $(call backend_level,wdec_partition,$(PART),))
+$(eval $(call backend_level,auklet_wdec,$(TOP),$(PART_VIEWS)))
+
+# parasitics of sign-off's last run, for the ECO stage: make ECO_SPEF_wdec_partition=build/signoff/wdec_partition/parasitics
+ECO_SPEF_wdec_partition ?=
+ECO_SPEF_auklet_wdec ?=
+
+# GDS, with the cells' layouts and, at the top, the partition's
+$(PART)/final.gds: $(call stamps,flow/gds.py $(PART)/final.def)
+	FLOW_DEF=$(PART)/final.def FLOW_GDS=$@ $(STREAM) > $(PART)/logs/7_gds.log 2>&1 || { tail -20 $(PART)/logs/7_gds.log; exit 1; }
+$(TOP)/final.gds: $(call stamps,flow/gds.py $(TOP)/final.def $(PART)/final.gds $(PART)/final.lef)
+	FLOW_DEF=$(TOP)/final.def FLOW_GDS=$@ FLOW_GDS_LEFS=$(PART)/final.lef FLOW_GDS_LAYOUTS=$(PART)/final.gds \
+		$(STREAM) > $(TOP)/logs/7_gds.log 2>&1 || { tail -20 $(TOP)/logs/7_gds.log; exit 1; }
+
+# partition views from the final layout, one corner a session
+$(PART)/final.lef $(PART)/final_slow.lib &: $(call stamps,$(PART)/6_final.odb $(PART)/final.spef flow/views.tcl $(FLOW_COMMON) $(PART_SETTINGS) $(PART_SDC))
+	SDC_TIMING_VIEW=1 FLOW_LEVEL=wdec_partition FLOW_IN=$(PART)/6_final.odb FLOW_CORNER=SS FLOW_SDC=constraints/wdec_partition.func.sdc \
+	FLOW_VIEW_SPEF=$(PART)/final.spef FLOW_VIEW_LIB=$(PART)/final_slow.lib FLOW_VIEW_LEF=$(PART)/final.lef FLOW_HOOKS=$(HOOKS) \
+		$(PNR) flow/views.tcl > $(PART)/logs/8_views_slow.log 2>&1 || { tail -40 $(PART)/logs/8_views_slow.log; exit 1; }
+$(PART)/final_typical.lib $(PART)/final_fast.lib: $(PART)/final_%.lib: $(call stamps,$(PART)/6_final.odb $(PART)/final.spef flow/views.tcl $(FLOW_COMMON) $(PART_SETTINGS) $(PART_SDC))
+	SDC_TIMING_VIEW=1 FLOW_LEVEL=wdec_partition FLOW_IN=$(PART)/6_final.odb FLOW_CORNER=$(if $(filter fast,$*),FF,TT) FLOW_SDC=constraints/wdec_partition.func.sdc \
+	FLOW_VIEW_SPEF=$(PART)/final.spef FLOW_VIEW_LIB=$@ FLOW_HOOKS=$(HOOKS) \
+		$(PNR) flow/views.tcl > $(PART)/logs/8_views_$*.log 2>&1 || { tail -40 $(PART)/logs/8_views_$*.log; exit 1; }
+
+# pictures of each routed level
+doc/images/%_routed.png: $(call stamps,flow/image.tcl) $(BUILD)/%/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$* FLOW_DEF=$(BUILD)/$*/final.def FLOW_IMAGE=$@ \
+	FLOW_PARTITION_LEF=$(PART)/final.lef $(VIEWER) flow/image.tcl > $(BUILD)/$*/logs/image_routed.log 2>&1
+
+partition_final: $(PART)/final.gds $(PART)/final.v $(PART_VIEWS)
+top_final: $(TOP)/final.gds $(TOP)/final.v
+routed_images: doc/images/wdec_partition_routed.png doc/images/auklet_wdec_routed.png
+backend: partition_final top_final routed_images
+.PHONY: partition_final top_final routed_images backend
