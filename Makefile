@@ -32,6 +32,10 @@ TOP_SDC := constraints/auklet_wdec.sdc constraints/auklet_wdec.func.sdc
 all: place
 
 include tools/flow.mk
+include tools/backend.mk
+include scripts/checks.mk
+include scripts/dft.mk
+include scripts/signoff.mk
 
 synth: $(PART)/synth.v $(TOP)/synth.v
 partition: $(PART)/3_3_place.def $(PART)/wdec_partition.lef $(addprefix $(PART)/wdec_partition_,slow.lib typical.lib fast.lib)

@@ -1,9 +1,15 @@
 source flow/load.tcl
-source flow/fast_scenes.tcl
+source flow/scenes.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# a buffer at every port that switches, the test controls too, which are under case analysis
+buffer_ports
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
 
 # table macros off the clock while the tree is built
 # The tree builder would give the macros a tree of their own, clocked well ahead of the
@@ -19,11 +25,11 @@ foreach inst [$block getInsts] {
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_options {}
 hook cts
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-    -max_skew 25 -max_slew 55 -apply_ndr none
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -apply_ndr none {*}$tree_options
 
-# macros onto the nearest leaf of the ungated tree
+# macros onto the ungated tree, beside its nearest leaf
 # A leaf drives register clock pins and is reached from the clock port through buffers
 # alone, never through a lane's clock gate.
 proc tree_leaves {block port} {
@@ -52,8 +58,11 @@ proc tree_leaves {block port} {
     return $leaves
 }
 
+# Each macro gets a buffer of its own, of the leaf's size and fed by the leaf's driver, so
+# that it is clocked with the registers beside it and adds no load to their leaf.
 set leaves [tree_leaves $block clk]
 puts "ungated tree leaves: [llength $leaves]"
+set dbu [$block getDbUnitsPerMicron]
 foreach {pin net} $macro_pins {
     lassign [$pin getAvgXY] found x y
     set best ""
@@ -61,28 +70,32 @@ foreach {pin net} $macro_pins {
     foreach leaf $leaves {
         foreach term [$leaf getITerms] {
             if {[$term getIoType] ne "OUTPUT"} continue
-            lassign [$term getAvgXY] found_leaf lx ly
-            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            lassign [$term getAvgXY] found_leaf leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$distance < $best_distance} {
                 set best_distance $distance
-                set best $leaf
+                set best [$term getInst]
             }
         }
     }
+    set macro [$pin getInst]
     if {$best eq ""} {
         $pin connect $net
-        puts "[[$pin getInst] getName]: no leaf found, kept on [$net getName]"
-    } else {
-        $pin connect $best
-        puts "[[$pin getInst] getName]: on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+        puts "[$macro getName]: no leaf found, kept on [$net getName]"
+        continue
     }
+    set parent [[$best findITerm A] getNet]
+    $pin connect $parent
+    set box [$macro getBBox]
+    set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 3.0 : -3.0}]
+    set location [list [expr {$x / double($dbu) + $side}] [expr {$y / double($dbu)}]]
+    insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [list [$macro getName]/clk] \
+        -location $location -buffer_name macro_clock -net_name macro_clock
+    puts "[$macro getName]: own [[$best getMaster] getName] on [$parent getName], beside [$best getName]"
 }
 
 # constraints again, now against the built tree
-set ::clock_tree_built 1
-foreach mode $timing_modes {
-    read_sdc -mode $mode constraints/$level.$mode.sdc
-}
+read_tree_constraints
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
@@ -90,6 +103,7 @@ report_clock_latency
 # repair after the tree
 hook post_cts_repair
 repair_design
+repair_test_trees
 repair_timing -setup -hold -hold_margin 10
 detailed_placement
 check_placement

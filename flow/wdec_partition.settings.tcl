@@ -11,12 +11,12 @@ set setup_uncertainty 27
 # floorplan
 set row_height 0.270
 set site_width 0.054
-set core_rows 160
+set core_rows 184
 set core_margin_x 1.080
 set core_margin_y 0.540
-set die_width 337.014
-set west_strip 145.476
-set east_strip 8.964
+set die_width 293.328
+set west_strip 126.522
+set east_strip 7.830
 set macro_halo 2.0
 set macro_lane_regexp {g_lane\\?\[(\d+)\\?\]}
 set macro_b_regexp {u_table_b}

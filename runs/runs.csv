@@ -14,3 +14,6 @@ p07,2026-12-25,wdec_partition,detailed placement,+28.5,0,,0.099 (placement densi
 t07,2026-12-25,auklet_wdec,detailed placement,+90.8,0,,0.099 (placement density),,124206,b608f1f + working tree
 p08,2026-12-25,wdec_partition,detailed placement,+20.2,0,,0.099 (placement density),,10187,b608f1f + working tree
 t08,2026-12-25,auklet_wdec,detailed placement,+85.6,0,,0.099 (placement density),,124375,b608f1f + working tree
+pr01,2026-12-25,wdec_partition,global route (overflow; stopped),-97.0 (at global route),,+8.4 (FF after tree),7199,,10266,9ab30af + working tree
+pr02,2026-12-25,wdec_partition,final (taller core in a scratch copy of the settings),+8.7,0,+11.3 (FF),0,0,10424,9ab30af + working tree
+tr01,2026-12-25,auklet_wdec,final (scratch; on pr02's views),+44.4,0,+12.5 (FF),0,1,124595,9ab30af + working tree
