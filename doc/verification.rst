@@ -50,6 +50,13 @@ extra beat               no beat beyond the count of ``counts.hex``, also in the
                          the last one
 beat order               no east beat before the header of its block, no status beat before its
                          configuration packet
+BIST port                ``west_in_ready`` is 0 in the cycle after the transfer of any beat whose bits
+                         255:252 are 4'h2 and 247:240 are 8'h02, and no west beat is taken after an
+                         accepted BIST start until the first beat of its answer is on ``west_st``
+BIST time                an accepted run answers at least 2,596 cycles after its start packet (16
+                         idle cycles, 4 set-up cycles, 2,560 operations and 16 flush cycles) and at
+                         least 256 + 2,596 cycles after the last header before it, whose table must
+                         be built before the run begins
 held beat                ``east_valid[p]`` and ``west_st_valid`` stay 1 with unchanged data until
                          the beat is taken
 control outputs          ``west_in_ready``, ``east_valid`` and ``west_st_valid`` are never X or Z
@@ -60,8 +67,8 @@ watchdog                 no transfer at any port for 8,000 cycles, or a case lon
 =======================  ===========================================================================
 
 Outputs are judged only from the first reset on, so a random or all-ones
-start state of a netlist does not count. ``test_mode``, ``scan_en`` and
-``scan_in`` are held at 0.
+start state of a netlist does not count. ``scan_en`` and ``scan_in`` are held
+at 0, and ``test_mode`` too except in the last case of ``reset``.
 
 Every case starts with ``rst_n`` low for 8 cycles, the minimum of
 :doc:`interface`. From the sixth rising edge of the reset on (two
@@ -78,22 +85,24 @@ Runs
 ==========================  ==============  ================================================================
 Run                         Case            Stimulus and checks beyond the common ones
 ==========================  ==============  ================================================================
-``+test=workload``          workload        every east output ready; throughput figure; no decode bubble
-                                            at a block boundary
+``+test=workload``          workload        every east output ready; throughput figure of at least 2.5; no
+                                            decode bubble at a block boundary
 ``+test=latency``           latency         west-to-east figure on the block whose table was built before
                                             its payload came
 ``+test=table``             table           table-ready figure on the first block
-``+test=bist``              bist            BIST figure; the result packet names no failing macro
+``+test=bist``              bist            BIST figure; the result packet names no failing macro; a
+                                            second run started directly behind a header of N = 0
 ``+test=bist_refused``      bist_refused    at least one BIST start answered with type 8'h03
-``+test=short``             short           short blocks back to back, N from 1 to 64
+``+test=short``             short           short blocks back to back, N from 0 to 64, and N = 128 and 24
 ``+test=unbalanced``        unbalanced      one block of N = 8192 with 1-bit codes in chunk 0 and 3-bit
                                             codes in chunk 1
 ``+test=errors``            errors          every error of :doc:`interface` once, each followed by a read
-                                            status
+                                            status; each block of N = 0 is followed by two more blocks
 ``+test=config``            config          configuration packets at every header position
 ``+test=reset``             short, config   random inputs before any reset, then a reset; a reset halfway
                                             through short and halfway through config, in mid-traffic with
-                                            random ready; then the whole short case
+                                            random ready; then the whole short case with ``test_mode`` at 1
+                                            (synchronizer bypassed, every clock gate on)
 ``+test=backpressure``      short           east outputs 0, 2 and 6 held for 3000 cycles, then random
                                             ready; outputs 1, 5 and 7 held for 2500 cycles, then random
 ``+test=random +seed=N``    config, short   a gap of 1 to 4 cycles before a quarter of the west beats,
@@ -104,6 +113,31 @@ Run                         Case            Stimulus and checks beyond the commo
 In ``backpressure`` the headers of a held partition keep arriving until its
 slot is full, and the whole input then stops behind them (head-of-line, see
 :doc:`interface`).
+
+Cases from the design review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case below is driven by the run named and checked beat by beat against
+the reference model, with the common checks above.
+
+=============================================================  ===================================  ==========================================================
+Case                                                           Run                                  Checked by
+=============================================================  ===================================  ==========================================================
+N = 128 with four 2-bit codes, every chunk exactly one word    ``short`` (destinations 2 and 5),    east beats
+                                                               also ``reset``, ``backpressure``,
+                                                               ``random``
+N = 24, chunks 0, 5, 6 and 7 without a pair in the last round  as above                             east beats
+BIST start while destination 3 holds header(0) and header(1)   ``bist_refused``                     answer type 8'h03, BIST port check, the rest of the
+without payload(0)                                                                                  stream decoded
+unbalanced chunks on a long block (N = 8,192)                  ``unbalanced``                       east beats, watchdog
+header directly behind the BIST packet, first block after      ``bist``                             BIST port and time checks, east beats of every
+BIST                                                                                                partition after the run
+BIST start directly behind a header of N = 0                   ``bist``                             BIST time check (the run waits for the table build)
+east back-pressure held long while headers arrive              ``backpressure``                     east beats, held-beat check, watchdog
+each error of :doc:`interface`                                 ``errors``                           read status answer after each segment, east beats
+configuration packets at every header position                 ``config``, ``random``               status beats in order
+N = 0 blocks next to a header with ``last``                    ``short`` (destinations 0, 1, 3)     beat counts, status and east beats
+=============================================================  ===================================  ==========================================================
 
 Figures
 -------
@@ -126,37 +160,105 @@ Figure                       Measured as                                        
 ===========================  ==========================================================================  ============
 
 The header latency is the trunk path of :doc:`spec` (header, first beat to
-first header beat). The decode latency counts the partition stages from the
-bit buffer to the east register, since :doc:`spec` does not state it yet.
+first header beat). :doc:`spec` does not yet give the partition's decode
+latency with the table resident and payload waiting, so the decode latency of
+7 cycles is a placeholder that counts the partition stages from the bit buffer
+to the east register. ``table_ready_cycles`` is therefore an estimate until
+that figure is stated and replaces the placeholder in the testbench.
 
 The decode bubble check of ``workload`` takes every block whose east beats
 span 300 cycles or more and that is followed by another block on the same
 partition. The gap from its last beat to the first beat of the next block
 must not exceed the largest gap between two beats inside it.
 
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage over all twelve runs
+and draws mutants from the RTL as Yosys reads it. The partition is measured
+where it stands in the top's testbench (``dut.u_part0``), and every instance
+of a module counts as one. Two exclusions are configured, each with its
+reason in the sign-off configuration: the recovery arm for unused state codes
+of ``wdec_bist_seq``, and the fail-flag set of ``wdec_part_bist``, which needs
+a macro that returns wrong data.
+
+``wdec_header`` is kept out of the mutant netlist for now. Yosys writes its
+block-table writes, whose part-selects have a variable offset, as selects
+with a negative offset, and Verilator reads those wrongly: only chunk 0 gets
+its word and symbol counts, and every run hangs on the netlist while the RTL
+passes. With the module simulated as written, the mutants of the other
+modules are judged, and ``wdec_header`` gets none.
+
+A mutant that survives is answered with a stronger check or a new case, never
+with an RTL change. The BIST port and time checks, the rate goal of
+``workload`` and the cases of N = 0 were added for that reason: they catch a
+BIST run that starts while a table is still being built, a March C- that is
+cut short and a lane that takes fewer symbols a read, none of which changes a
+beat. The survivors of the latest draws and their causes:
+
+=========  ====================================================================  ==============================================================
+Level      Survivor                                                              Cause
+=========  ====================================================================  ==============================================================
+partition  ``wdec_clock_gate``: ``test_mode`` inverted at a gate's SE pin        the lane clock also runs while the lane is idle, which
+                                                                                 changes power but no output
+partition  ``wdec_table_builder``: ``hold`` stuck at 0                           the top starts a run only when every builder is idle and
+                                                                                 sends no header during it, so the hold never acts
+partition  ``wdec_context``: bit 15 of ``symbols_left`` stuck at 0               a chunk holds at most 8,192 symbols, so bit 15 is never the
+                                                                                 only bit set
+partition  ``wdec_context``: three mutants of ``~half`` in ``pair_single``       the early report of an odd chunk's last pair is lost and the
+           (control)                                                             report comes a cycle later, for a round that the chunk no
+                                                                                 longer needs
+partition  ``wdec_context``: ``active & ~word_here`` stuck at 1 in               not analysed further
+           ``finished`` (control)
+top        ``wdec_part_input``: reset value of ``pending``                       overwritten in the first cycle after reset, while the
+                                                                                 payload buffer is still empty
+top        ``wdec_west_in``: reset value of an entry's data                      the data of an empty entry is never used
+top        ``wdec_context``: bit 4 of ``held_taken`` stuck at 0                  feeds only the report branch at ``wdec_context.v`` line 433,
+                                                                                 which no run reaches (see below)
+top        ``wdec_context``: reset value of a pair queue entry                   every entry is written before it is read
+top        ``wdec_bist_seq``: end of the flush count stuck at 0 (control)        the result register keeps its reset value of 0, which a run
+                                                                                 on fault-free macros also gives
+top        four more in ``wdec_context`` and ``wdec_table_builder`` (control)    not analysed further
+=========  ====================================================================  ==============================================================
+
+Two branches are not reached by any run: the report branch of
+``wdec_context.v`` line 433 (a finished pair reported without the early
+report) and the two-beat removal of ``wdec_part_input.v`` line 85, which
+:doc:`spec` excludes (the router frees at most one beat a cycle). Both are
+left counted.
+
 Results
 -------
 
-The latest results on the current RTL:
+The latest results, from ``signoff run`` with ``--only
+lock,design,bench,coverage,mutants`` on each level's configuration, with the
+RTL of the partition under rework:
 
 ====================  ======  ==========================================================================
 Run                   Result  Figure or failure
 ====================  ======  ==========================================================================
-``workload``          fail    ``weights_per_lane_cycle`` 2.271; decode bubbles of up to 4 cycles over the
-                              largest gap inside the block
+``workload``          pass    ``weights_per_lane_cycle`` 2.519, no decode bubble
 ``latency``           pass    ``west_east_cycles`` 14
-``table``             pass    ``table_ready_cycles`` 273
-``bist``              pass    ``bist_cycles`` 2601
+``table``             pass    ``table_ready_cycles`` 272, an estimate (see Figures)
+``bist``              pass    ``bist_cycles`` 2602
 ``bist_refused``      pass
 ``short``             pass
 ``unbalanced``        pass
 ``errors``            pass
 ``config``            pass
 ``reset``             pass
-``backpressure``      fail    no transfer for 8000 cycles: a held partition never frees the parity of its
-                              finished block, so it sends no further header token
+``backpressure``      pass
 ``random +seed=1``    pass
 ====================  ======  ==========================================================================
 
-The twelve runs together take under two seconds of simulation once the bench
-is built. Coverage and mutants have not been run yet.
+======================  ======================  ======================  ====
+Measure                 ``wdec_partition``      ``auklet_wdec``         Bar
+======================  ======================  ======================  ====
+lines                   98.97% (673 of 680)     99.35% (1061 of 1068)   90%
+branches                99.28% (275 of 277)     99.55% (443 of 445)     90%
+mutants, all            27 of 30                26 of 30                26
+mutants, control logic  16 of 20                15 of 20                14
+======================  ======================  ======================  ====
+
+The twelve runs together take about 2.2 seconds of simulation once the bench
+is built. Gate-level runs have not been made yet.

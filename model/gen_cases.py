@@ -309,6 +309,16 @@ most 300 cycles after the header reaches the partition.
 """, {0: [block]}, info)
 
 
+def two_bit_block(rng, channel):
+    # four symbols of 2 bits and N = 128, so every chunk is exactly one word
+    alphabet = [symbol_of(value) for value in (0, 1, -1, 2)]
+    lengths = [0] * 16
+    for symbol in alphabet:
+        lengths[symbol] = 2
+    symbols = rng.choices(alphabet, k=128)
+    return make_block(rng, symbols, channel, lengths)
+
+
 def case_short():
     rng = random.Random(1004)
     sizes = [1, 2, 15, 16, 17, 3, 64, 31, 32, 33, 8, 9, 47, 63, 5, 48]
@@ -323,12 +333,37 @@ def case_short():
                 blocks.append(make_block(rng, symbols, 64 * sequence + 8 * index + dest))
         streams[dest] = wm.destination_packets(blocks)
         good[dest] = blocks
+
+    # N = 128 of 2-bit codes and N = 24, whose last round leaves four chunks without a pair
+    edges = random.Random(1010)
+    for dest in (2, 5):
+        extra = [two_bit_block(edges, 128 + dest),
+                 make_block(edges, laplacian_symbols(edges, 24), 136 + dest),
+                 two_bit_block(edges, 144 + dest)]
+        good[dest] = good[dest][:3] + extra + good[dest][3:]
+        streams[dest] = wm.destination_packets(good[dest])
+
+    # blocks of N = 0 and L = 0 next to the header with last: ahead of it on destination 0,
+    # as the last block on destination 1, and both on destination 3
+    def empty(dest):
+        return wm.Block(160 + dest, 0, [1] + [0] * 15, make_codebook(edges), [0] * 8, 0, [])
+
+    good[0] = good[0][:-1] + [empty(0)] + good[0][-1:]
+    good[1] = good[1] + [empty(1)]
+    good[3] = good[3] + [empty(3), empty(3)]
+    for dest in (0, 1, 3):
+        streams[dest] = wm.destination_packets(good[dest])
     items = wm.interleave(streams)
     items.append(wm.barrier())
     write_case("short", items, """
 Short blocks back to back on every partition, N from 1 to 64 (including 1, 2,
 15, 16 and 17), in two sequences of six blocks each. Headers follow one
-another faster than tables can be built.
+another faster than tables can be built. Destinations 2 and 5 also get, after
+their third block, a block of N = 128 with four 2-bit codes (every chunk
+exactly one word), a block of N = 24 (chunks 0, 5, 6 and 7 have no pair in the
+last round) and another 2-bit block. Blocks of N = 0 and L = 0 stand next to
+the header with last: ahead of it on destination 0, as the last block on
+destination 1, and two of them at the end of destination 3.
 """, good)
 
 
@@ -468,17 +503,18 @@ def error_segments(rng):
     packets, blocks = pair(dest, bad)
     yield "payload words left at the end of a block", dest, packets, blocks
 
-    # N = 0 with a payload, then N = 0 without one
+    # N = 0 with a payload, then N = 0 without one. Each is followed by two good blocks, so
+    # the third block builds into the table of the N = 0 block, which had no output to wait for
     dest = 3
     bad = wm.Block(8 + dest, 0, [1] + [0] * 15, make_codebook(rng), [0] * 8, 8,
                    [rng.getrandbits(32) for _ in range(8)], note="error")
-    packets, blocks = pair(dest, bad)
-    yield "N = 0 with 8 payload words", dest, packets, blocks
+    blocks = [bad, good(dest), good(dest)]
+    yield "N = 0 with 8 payload words", dest, wm.destination_packets(blocks), blocks
 
     dest = 4
     empty = wm.Block(8 + dest, 0, [1] + [0] * 15, make_codebook(rng), [0] * 8, 0, [])
-    packets, blocks = pair(dest, empty)
-    yield "N = 0 and L = 0 (no error)", dest, packets, blocks
+    blocks = [empty, good(dest), good(dest)]
+    yield "N = 0 and L = 0 (no error)", dest, wm.destination_packets(blocks), blocks
 
 
 def case_errors():
@@ -575,13 +611,26 @@ def case_bist():
     items.append(wm.barrier())
     items.append((0, 0, wm.config_beat(wm.OP_READ_STATUS, 0x12)))
     items.append(wm.barrier())
+
+    # a header of N = 0 directly ahead of the start leaves its destination idle at once,
+    # but its table is still being built, and the run has to wait for the builder
+    empty = wm.Block(8 * 3 + 6, 0, [1] + [0] * 15, make_codebook(rng), [0] * 8, 0, [])
+    after = make_block(rng, laplacian_symbols(rng, 256), 8 * 4 + 6)
+    empty.last = True
+    items += single(6, [("header", empty.header_beats())])
+    items.append((0, 0, wm.config_beat(wm.OP_BIST_START, 0x13)))
+    items += single(6, wm.destination_packets([after]))
+    items.append(wm.barrier())
+    good[6] += [empty, after]
     write_case("bist", items, """
 Memory BIST on an idle design. Two blocks run first, then after a barrier a
 BIST start packet on destination 0 is followed directly by a header for
 destination 0 and blocks on every partition. The header must wait for the
 run, and every block after it decodes normally with freshly built tables.
 The result packet has every fail flag 0. The run must end within 3,200
-cycles.
+cycles. A second run is started directly behind a header of N = 0 (and
+L = 0, with last) on destination 6, whose table is still being built, and a
+block on destination 6 follows it.
 """, good)
 
 

@@ -48,3 +48,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
+
+[[mutants.keep]]
+module = "wdec_header"
+reason = "tool: Verilator misreads the negative-offset part-selects that Yosys writes for the block table's variable-offset writes, so every run hangs on the netlist as Yosys reads it; kept as written until the RTL uses constant part-selects there"
+
+[[coverage.exclude]]
+module = "wdec_part_bist"
+text = ["compare_now & mismatch"]
+reason = "a fail flag is set only when a macro returns data other than it was written, which a fault-free macro model never does and no port can cause"

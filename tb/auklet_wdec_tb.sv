@@ -19,9 +19,16 @@ module auklet_wdec_tb;
   localparam int HEADER_LATENCY = 5;
   localparam int DECODE_LATENCY = 7;
 
+  // BIST timing from the specification: 16 idle cycles before bist_en, the first
+  // operation 4 cycles later, 2,560 operations and 16 cycles for the last compare.
+  // a table build writes 256 entries, one a cycle, and the run waits for it
+  localparam int BIST_MIN_CYCLES = 16 + 4 + 2560 + 16;
+  localparam int TABLE_ENTRIES = 256;
+
   localparam int BARRIER_IDLE = 64;
   localparam int STALL_LIMIT = 8000;
   localparam int BUBBLE_BLOCK_CYCLES = 300;
+  localparam real RATE_GOAL = 2.5;
 
   localparam int READY_FULL = 0;
   localparam int READY_RANDOM = 1;
@@ -126,6 +133,11 @@ module auklet_wdec_tb;
   int config_cycle [MAX_CONFIG];
   int answer_cycle [MAX_CONFIG];
   logic [7:0] config_opcode [MAX_CONFIG];
+  int config_header_cycle [MAX_CONFIG];
+  int last_header_cycle;
+  bit suspect_taken;
+  bit bist_pending;
+  int bist_config;
 
   // driver and run state
   bit drive_valid;
@@ -226,6 +238,10 @@ module auklet_wdec_tb;
     status_held_data = '0;
     status_count = 0;
     config_count = 0;
+    last_header_cycle = -1;
+    suspect_taken = 1'b0;
+    bist_pending = 1'b0;
+    bist_config = 0;
     current_item = 0;
     west_waits = 0;
   endtask
@@ -288,6 +304,7 @@ module auklet_wdec_tb;
       block_header_cycle[base + block] = cycle_count;
       block_payload_cycle[base + block] = -1;
       block_east_cycle[base + block] = -1;
+      last_header_cycle = cycle_count;
       beats_declared[dest] = beats_declared[dest] + (weights + 15) / 16;
       weights_declared[dest] = weights_declared[dest] + weights;
       header_second[dest] = 1'b1;
@@ -297,6 +314,11 @@ module auklet_wdec_tb;
       config_cycle[config_count] = cycle_count;
       answer_cycle[config_count] = -1;
       config_opcode[config_count] = data[247:240];
+      config_header_cycle[config_count] = last_header_cycle;
+      if (data[247:240] == 8'h02 && 2 * config_count < status_total && status_mem[2 * config_count][63:56] == 8'h02) begin
+        bist_pending = 1'b1;
+        bist_config = config_count;
+      end
       config_count = config_count + 1;
     end
   endtask
@@ -339,9 +361,28 @@ module auklet_wdec_tb;
     packet = index / 2;
     if (packet >= config_count)
       fail($sformatf("status beat %0d arrived before its configuration packet", index));
-    if (index % 2 == 1)
+    if (index % 2 == 1) begin
       answer_cycle[packet] = cycle_count;
+      if (config_opcode[packet] == 8'h02 && status_mem[index - 1][63:56] == 8'h02)
+        check_bist_time(packet);
+    end
     status_count = index + 1;
+  endtask
+
+  // a run can't end sooner than its March C- and the wait for a table that is still being built
+  task automatic check_bist_time(int packet);
+    int run;
+    int since_header;
+
+    run = cycle_count - config_cycle[packet];
+    if (run < BIST_MIN_CYCLES)
+      fail($sformatf("BIST answer %0d came %0d cycles after its start, at least %0d expected", packet, run, BIST_MIN_CYCLES));
+    if (config_header_cycle[packet] >= 0) begin
+      since_header = cycle_count - config_header_cycle[packet];
+      if (since_header < TABLE_ENTRIES + BIST_MIN_CYCLES)
+        fail($sformatf("BIST answer %0d came %0d cycles after the last header, before its table could be built and the run made",
+                       packet, since_header));
+    end
   endtask
 
   task automatic monitor();
@@ -367,9 +408,17 @@ module auklet_wdec_tb;
       fail($sformatf("unknown control output: west_in_ready %b east_valid %b west_st_valid %b",
                      west_in_ready, east_valid, west_st_valid));
 
+    // a possible BIST start closes the port for the next cycle, an accepted one until its answer
+    if (suspect_taken && west_in_ready !== 1'b0)
+      fail("west_in_ready high in the cycle after a beat that may be a BIST start");
+    suspect_taken = 1'b0;
+    if (bist_pending && west_accepted)
+      fail($sformatf("west beat taken while the BIST run of configuration packet %0d has not answered", bist_config));
+
     moved = 1'b0;
     if (west_accepted) begin
       west_beat(drive_dest, drive_data);
+      suspect_taken = (drive_data[255:252] == 4'h2) && (drive_data[247:240] == 8'h02);
       moved = 1'b1;
     end
 
@@ -387,6 +436,8 @@ module auklet_wdec_tb;
 
     if (status_held && (west_st_valid !== 1'b1 || west_st_data !== status_held_data))
       fail($sformatf("status beat %0d dropped or changed before it was accepted", status_count));
+    if (bist_pending && west_st_valid === 1'b1 && status_count == 2 * bist_config)
+      bist_pending = 1'b0;
     if (west_st_valid && west_st_ready) begin
       status_beat(west_st_data);
       moved = 1'b1;
@@ -598,6 +649,8 @@ module auklet_wdec_tb;
     if (used == 0)
       fail("the workload has no east beats");
     $display("FIGURE weights_per_lane_cycle %.3f", lowest);
+    if (lowest < RATE_GOAL)
+      fail($sformatf("%.3f weights per lane and cycle, under the goal of %.1f", lowest, RATE_GOAL));
   endtask
 
   // a block of 300 cycles or more must not end in a gap longer than any inside it
@@ -715,6 +768,9 @@ module auklet_wdec_tb;
 
     cut_case("short");
     cut_case("config");
+
+    // the tester's setting for the last case: synchronizer bypassed, every clock gate on
+    test_mode = 1'b1;
     run_case("short");
   endtask
 
