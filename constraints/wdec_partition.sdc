@@ -41,7 +41,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # west trunk from the top's last station register, and returns to its next station
-set trunk_in [get_ports {rst_n bist_en in_valid in_header in_data[*] bist_valid bist_write bist_addr[*] bist_data bist_compare bist_expect stat_clear}]
+set trunk_in [get_ports {rst_n bist_en in_valid in_header in_data[*] bist_valid bist_write bist_addr[*] bist_data bist_compare bist_expect}]
 set trunk_out [get_ports {in_credit hdr_ready stat_fail[*] stat_idle stat_error[*]}]
 set_input_delay {*}$outside -max 400 $trunk_in
 set_input_delay {*}$outside -min 0 $trunk_in

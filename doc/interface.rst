@@ -299,8 +299,7 @@ Port               Dir   Width     Function
 ``bist_expect``    in    1         expected pattern, replicated over 32 bits
 ``stat_fail``      out   2*LANES   sticky fail flag of each macro, bit 2l + b
 ``stat_idle``      out   1         no block in flight, input buffer empty
-``stat_error``     out   4         sticky error flags: code, offsets, overrun, length
-``stat_clear``     in    1         clears ``stat_error``
+``stat_error``     out   4         error events, one-cycle pulses: code, offsets, overrun, length
 =================  ====  ========  ==================================================
 
 The partition's input buffer holds 8 payload beats, and the top starts each

@@ -97,7 +97,7 @@ Trunks
 The south trunk serves partitions 0 to 3 and the north trunk 4 to 7. Each has
 two stations (``wdec_bus_station``) between the dispatcher's trunk register
 and the partitions. Downwards they carry the beat with its header flag and
-partition number, ``stat_clear`` and the BIST command. Upwards they carry
+partition number and the BIST command. Upwards they carry
 ``in_credit``, ``hdr_ready``, ``stat_idle``, ``stat_fail`` and ``stat_error``
 of every partition. The second station drives the four partitions of its
 trunk with one data bus and one ``in_valid`` each.
@@ -129,13 +129,14 @@ and hands it to the status output, which sends it as two beats. The status
 output takes a packet only when both of its beat registers are free, so one
 packet can leave every three cycles.
 
-A read status answer gathers the partitions' ``stat_error`` as they arrive
-over the stations, with the top's channel and kind flags, and clears them in
-the cycle in which the answer is formed. The top's flags are exact in stream
-order. A partition's flags are two cycles old at the top, and ``stat_clear``
-reaches the partition two cycles after the answer, so an error raised in the
-partition within those four cycles is cleared unreported. A read status is
-exact when the stream before it has drained.
+A partition reports each error as a one-cycle pulse on ``stat_error``. The
+configuration decoder collects the pulses that arrive over the stations in
+flags of its own, and a read status answers with these flags, the pulses
+arriving in that cycle and the top's channel and kind flags, and clears them
+in the same cycle. An error is therefore never lost or reported twice. A
+partition's errors reach the decoder two cycles after the partition raises
+them, so a read status sees every error of the blocks ahead of it once the
+stream before it has drained.
 
 A BIST start is accepted when every destination is idle (no header waits
 for its payload and no header is half sent). Otherwise it is refused with
@@ -348,7 +349,7 @@ uncertainty.
 Ports                                                    Dir    ``func``,    ``shift``
                                                                 ``bist``
 =======================================================  =====  ===========  =========
-``rst_n``, ``in_*``, ``bist_*``, ``stat_clear``          in     400 ps       400 ps
+``rst_n``, ``in_*``, ``bist_*``                          in     400 ps       400 ps
 ``in_credit``, ``hdr_ready``, ``stat_*``                 out    400 ps       400 ps
 ``out_valid``, ``out_data``                              out    380 ps       380 ps
 ``out_ready``                                            in     380 ps       380 ps

@@ -202,15 +202,14 @@ module auklet_wdec (
     // south trunk, partitions 0 to 3
     wire         south_mid_valid;
     wire [255:0] south_mid_data;
-    wire [17:0]  south_mid_control;
+    wire [16:0]  south_mid_control;
     wire [59:0]  south_mid_up;
     wire         south_end_valid;
     wire [255:0] south_part_data;
-    wire [17:0]  south_end_control;
+    wire [16:0]  south_end_control;
     wire [3:0]   south_part_valid;
     wire         south_part_header;
     wire [1:0]   south_part_dest;
-    wire         south_stat_clear;
     wire         south_bist_en;
     wire         south_bist_valid;
     wire         south_bist_write;
@@ -222,14 +221,14 @@ module auklet_wdec (
 
     wdec_bus_station #(
         .DATA_WIDTH    (256),
-        .CONTROL_WIDTH (18),
+        .CONTROL_WIDTH (17),
         .UP_WIDTH      (60)
     ) u_south_station0 (
         .clk              (clk),
         .rst_n            (unit_rst_n[5]),
         .down_valid_in    (south_valid),
         .down_data_in     (south_data),
-        .down_control_in  ({south_header, south_dest, error_clear, bist_en, bist_valid, bist_write, bist_addr, bist_data, bist_compare, bist_expect}),
+        .down_control_in  ({south_header, south_dest, bist_en, bist_valid, bist_write, bist_addr, bist_data, bist_compare, bist_expect}),
         .down_valid_out   (south_mid_valid),
         .down_data_out    (south_mid_data),
         .down_control_out (south_mid_control),
@@ -239,7 +238,7 @@ module auklet_wdec (
 
     wdec_bus_station #(
         .DATA_WIDTH    (256),
-        .CONTROL_WIDTH (18),
+        .CONTROL_WIDTH (17),
         .UP_WIDTH      (60)
     ) u_south_station1 (
         .clk              (clk),
@@ -254,21 +253,20 @@ module auklet_wdec (
         .up_out           (south_mid_up)
     );
 
-    assign {south_part_header, south_part_dest, south_stat_clear, south_bist_en, south_bist_valid, south_bist_write, south_bist_addr, south_bist_data, south_bist_compare, south_bist_expect} = south_end_control;
+    assign {south_part_header, south_part_dest, south_bist_en, south_bist_valid, south_bist_write, south_bist_addr, south_bist_data, south_bist_compare, south_bist_expect} = south_end_control;
     assign south_part_valid = {4{south_end_valid}} & (4'd1 << south_part_dest);
 
     // north trunk, partitions 4 to 7
     wire         north_mid_valid;
     wire [255:0] north_mid_data;
-    wire [17:0]  north_mid_control;
+    wire [16:0]  north_mid_control;
     wire [59:0]  north_mid_up;
     wire         north_end_valid;
     wire [255:0] north_part_data;
-    wire [17:0]  north_end_control;
+    wire [16:0]  north_end_control;
     wire [3:0]   north_part_valid;
     wire         north_part_header;
     wire [1:0]   north_part_dest;
-    wire         north_stat_clear;
     wire         north_bist_en;
     wire         north_bist_valid;
     wire         north_bist_write;
@@ -280,14 +278,14 @@ module auklet_wdec (
 
     wdec_bus_station #(
         .DATA_WIDTH    (256),
-        .CONTROL_WIDTH (18),
+        .CONTROL_WIDTH (17),
         .UP_WIDTH      (60)
     ) u_north_station0 (
         .clk              (clk),
         .rst_n            (unit_rst_n[7]),
         .down_valid_in    (north_valid),
         .down_data_in     (north_data),
-        .down_control_in  ({north_header, north_dest, error_clear, bist_en, bist_valid, bist_write, bist_addr, bist_data, bist_compare, bist_expect}),
+        .down_control_in  ({north_header, north_dest, bist_en, bist_valid, bist_write, bist_addr, bist_data, bist_compare, bist_expect}),
         .down_valid_out   (north_mid_valid),
         .down_data_out    (north_mid_data),
         .down_control_out (north_mid_control),
@@ -297,7 +295,7 @@ module auklet_wdec (
 
     wdec_bus_station #(
         .DATA_WIDTH    (256),
-        .CONTROL_WIDTH (18),
+        .CONTROL_WIDTH (17),
         .UP_WIDTH      (60)
     ) u_north_station1 (
         .clk              (clk),
@@ -312,7 +310,7 @@ module auklet_wdec (
         .up_out           (north_mid_up)
     );
 
-    assign {north_part_header, north_part_dest, north_stat_clear, north_bist_en, north_bist_valid, north_bist_write, north_bist_addr, north_bist_data, north_bist_compare, north_bist_expect} = north_end_control;
+    assign {north_part_header, north_part_dest, north_bist_en, north_bist_valid, north_bist_write, north_bist_addr, north_bist_data, north_bist_compare, north_bist_expect} = north_end_control;
     assign north_part_valid = {4{north_end_valid}} & (4'd1 << north_part_dest);
 
     // returns at the dispatcher
@@ -353,8 +351,7 @@ module auklet_wdec (
         .bist_expect  (south_bist_expect),
         .stat_fail    (part_fail[7:0]),
         .stat_idle    (part_idle[0]),
-        .stat_error   (part_error[3:0]),
-        .stat_clear   (south_stat_clear)
+        .stat_error   (part_error[3:0])
     );
 
     wdec_partition u_part1 (
@@ -381,8 +378,7 @@ module auklet_wdec (
         .bist_expect  (south_bist_expect),
         .stat_fail    (part_fail[15:8]),
         .stat_idle    (part_idle[1]),
-        .stat_error   (part_error[7:4]),
-        .stat_clear   (south_stat_clear)
+        .stat_error   (part_error[7:4])
     );
 
     wdec_partition u_part2 (
@@ -409,8 +405,7 @@ module auklet_wdec (
         .bist_expect  (south_bist_expect),
         .stat_fail    (part_fail[23:16]),
         .stat_idle    (part_idle[2]),
-        .stat_error   (part_error[11:8]),
-        .stat_clear   (south_stat_clear)
+        .stat_error   (part_error[11:8])
     );
 
     wdec_partition u_part3 (
@@ -437,8 +432,7 @@ module auklet_wdec (
         .bist_expect  (south_bist_expect),
         .stat_fail    (part_fail[31:24]),
         .stat_idle    (part_idle[3]),
-        .stat_error   (part_error[15:12]),
-        .stat_clear   (south_stat_clear)
+        .stat_error   (part_error[15:12])
     );
 
     wdec_partition u_part4 (
@@ -465,8 +459,7 @@ module auklet_wdec (
         .bist_expect  (north_bist_expect),
         .stat_fail    (part_fail[39:32]),
         .stat_idle    (part_idle[4]),
-        .stat_error   (part_error[19:16]),
-        .stat_clear   (north_stat_clear)
+        .stat_error   (part_error[19:16])
     );
 
     wdec_partition u_part5 (
@@ -493,8 +486,7 @@ module auklet_wdec (
         .bist_expect  (north_bist_expect),
         .stat_fail    (part_fail[47:40]),
         .stat_idle    (part_idle[5]),
-        .stat_error   (part_error[23:20]),
-        .stat_clear   (north_stat_clear)
+        .stat_error   (part_error[23:20])
     );
 
     wdec_partition u_part6 (
@@ -521,8 +513,7 @@ module auklet_wdec (
         .bist_expect  (north_bist_expect),
         .stat_fail    (part_fail[55:48]),
         .stat_idle    (part_idle[6]),
-        .stat_error   (part_error[27:24]),
-        .stat_clear   (north_stat_clear)
+        .stat_error   (part_error[27:24])
     );
 
     wdec_partition u_part7 (
@@ -549,8 +540,7 @@ module auklet_wdec (
         .bist_expect  (north_bist_expect),
         .stat_fail    (part_fail[63:56]),
         .stat_idle    (part_idle[7]),
-        .stat_error   (part_error[31:28]),
-        .stat_clear   (north_stat_clear)
+        .stat_error   (part_error[31:28])
     );
 
 endmodule

@@ -48,6 +48,8 @@ module wdec_config (
     reg [7:0]  answer_type;
     reg [63:0] answer_value;
 
+    reg [31:0] part_seen;
+
     wire take;
     wire bist_run;
     wire form;
@@ -97,7 +99,7 @@ module wdec_config (
             end
             OP_READ_STATUS: begin
                 answer_type = TYPE_STATUS;
-                answer_value = {30'd0, top_error, part_error};
+                answer_value = {30'd0, top_error, part_seen | part_error};
             end
             OP_BIST_START: begin
                 answer_type = idle ? TYPE_BIST_RUN : TYPE_BIST_REFUSED;
@@ -128,6 +130,17 @@ module wdec_config (
 
     // flags are sampled and cleared in the same cycle, so a flag raised in that cycle survives
     assign error_clear = form & (opcode == OP_READ_STATUS);
+
+    // partitions send error events, held here until a read status answers them
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            part_seen <= 32'd0;
+        end else if (error_clear) begin
+            part_seen <= 32'd0;
+        end else begin
+            part_seen <= part_seen | part_error;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -80,20 +80,20 @@ module wdec_header #(
     assign block_empty = {weights[1] == 16'd0, weights[0] == 16'd0};
 
     // rounds of the arriving block, of which only the last may be partly filled
-    localparam [16:0] ROUND = CHUNKS;
-
+    // with M = P - 1 the last round is M div C, its pairs M mod C + 1 and its rotation the last
+    // round mod C, so that a single decrement of N leads the chain
     wire [16:0] pairs;
-    wire [16:0] rounds;
-    wire [16:0] last_round;
-    wire [16:0] last_places;
-    wire [16:0] last_shift;
+    wire [15:0] pairs_less;
+    wire [15:0] last_round;
+    wire [15:0] last_index;
+    wire [15:0] last_shift;
     wire        odd;
     assign pairs = pairs_wide[parity];
     assign odd = weights[parity][0];
-    assign rounds = (pairs + ROUND - 17'd1) / ROUND;
-    assign last_round = rounds - 17'd1;
-    assign last_places = pairs - last_round * ROUND;
-    assign last_shift = last_round % ROUND;
+    assign pairs_less = (weights[parity] - 16'd1) >> 1;
+    assign last_round = pairs_less / CHUNKS;
+    assign last_index = pairs_less % CHUNKS;
+    assign last_shift = last_round % CHUNKS;
 
     // chunk word counts from the offsets
     wire [16*CHUNKS-1:0] offset;
@@ -118,8 +118,8 @@ module wdec_header #(
     integer k;
     reg [15:0] words_next [0:CHUNKS-1];
     reg [15:0] symbols_next [0:CHUNKS-1];
-    reg [16:0] place;
-    reg [14:0] chunk_pairs;
+    reg [15:0] place;
+    reg [1:0]  last_symbols;
 
     always @(*) begin
         for (k = 0; k < CHUNKS; k = k + 1) begin
@@ -130,12 +130,18 @@ module wdec_header #(
             end else begin
                 words_next[k] = length[parity] - offset[16*k +: 16];
             end
-            place = (k[16:0] + ROUND - last_shift) % ROUND;
-            chunk_pairs = last_round[14:0] + {14'd0, place < last_places};
+            place = (k[15:0] + CHUNKS[15:0] - last_shift) % CHUNKS;
+            if (place > last_index) begin
+                last_symbols = 2'd0;
+            end else if (odd & (place == last_index)) begin
+                last_symbols = 2'd1;
+            end else begin
+                last_symbols = 2'd2;
+            end
             if (pairs == 17'd0) begin
                 symbols_next[k] = 16'd0;
             end else begin
-                symbols_next[k] = {chunk_pairs, 1'b0} - {15'd0, odd & (place == last_places - 17'd1)};
+                symbols_next[k] = {last_round[14:0], 1'b0} + {14'd0, last_symbols};
             end
         end
     end
@@ -164,11 +170,25 @@ module wdec_header #(
                 second_beat <= 1'b0;
                 header_block <= header_block + 2'd1;
                 block_valid[parity] <= 1'b1;
-                block_index[2*parity +: 2] <= header_block;
+                // a block with no pair can be freed while its table is still written, and the
+                // flag that such a late build leaves must not pass to the new block
+                block_built[parity] <= 1'b0;
                 block_offsets_bad[parity] <= offsets_bad;
-                for (b = 0; b < CHUNKS; b = b + 1) begin
-                    block_words[32*b + 16*parity +: 16] <= words_next[b];
-                    block_symbols[32*b + 16*parity +: 16] <= symbols_next[b];
+
+                // constant part-selects only: a select offset by parity reads back wrongly
+                // from a netlist in some simulators
+                if (parity) begin
+                    block_index[3:2] <= header_block;
+                    for (b = 0; b < CHUNKS; b = b + 1) begin
+                        block_words[32*b + 16 +: 16] <= words_next[b];
+                        block_symbols[32*b + 16 +: 16] <= symbols_next[b];
+                    end
+                end else begin
+                    block_index[1:0] <= header_block;
+                    for (b = 0; b < CHUNKS; b = b + 1) begin
+                        block_words[32*b +: 16] <= words_next[b];
+                        block_symbols[32*b +: 16] <= symbols_next[b];
+                    end
                 end
             end
             if (build_done) begin

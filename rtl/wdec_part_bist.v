@@ -12,6 +12,7 @@ module wdec_part_bist #(
     input  wire                 bist_compare,
     input  wire                 bist_expect,
 
+    output reg                  enable,
     output reg                  valid,
     output reg                  write,
     output reg  [7:0]           address,
@@ -21,7 +22,6 @@ module wdec_part_bist #(
     output reg  [MACROS-1:0]    fail
 );
 
-    reg enable;
     reg compare;
     reg expect_pattern;
     reg compare_now;

@@ -55,7 +55,11 @@ module wdec_part_input #(
             payload_count <= 4'd0;
             pending <= 2'd0;
         end else begin
-            payload_count <= payload_count + {3'd0, push} - {2'd0, payload_pop};
+            case (payload_pop)
+                2'd1: payload_count <= payload_count + {3'd0, push} - 4'd1;
+                2'd2: payload_count <= payload_count + {3'd0, push} - 4'd2;
+                default: payload_count <= payload_count + {3'd0, push};
+            endcase
             pending <= payload_pop;
         end
     end

@@ -28,14 +28,13 @@ module wdec_partition #(
 
     output wire [2*LANES-1:0]   stat_fail,
     output reg                  stat_idle,
-    output reg  [3:0]           stat_error,
-    input   wire                stat_clear
+    output reg  [3:0]           stat_error
 );
 
     localparam CHUNKS = 2 * LANES;
     localparam VIEW = (CHUNKS + 14) / 8;
-    localparam QUEUE = 4;
-    localparam BITS_DEPTH = QUEUE;
+    localparam QUEUE = 5;
+    localparam BITS_DEPTH = QUEUE + 1;
 
     // scan chains are stitched after placement, so the scan inputs have no load here
     /* verilator lint_off UNUSEDSIGNAL */
@@ -128,7 +127,9 @@ module wdec_partition #(
         .busy              (header_busy)
     );
 
-    // BIST command register
+    // BIST command register. The macros take their select from its copy of bist_en, so that the
+    // port reaches no macro pin in the cycle in which it arrives
+    wire                bist_select;
     wire                bist_access;
     wire                bist_write_now;
     wire [7:0]          bist_address;
@@ -147,6 +148,7 @@ module wdec_partition #(
         .bist_data    (bist_data),
         .bist_compare (bist_compare),
         .bist_expect  (bist_expect),
+        .enable       (bist_select),
         .valid        (bist_access),
         .write        (bist_write_now),
         .address      (bist_address),
@@ -182,9 +184,13 @@ module wdec_partition #(
     // word router
     wire [CHUNKS-1:0]    context_report;
     wire [CHUNKS-1:0]    context_need;
+    wire [CHUNKS-1:0]    context_took;
     wire                 grant;
     wire                 grant_last;
+    wire                 grant_ahead;
     wire [CHUNKS-1:0]    word_valid;
+    wire [CHUNKS-1:0]    word_standby;
+    wire [1:0]           word_block;
     wire [32*CHUNKS-1:0] word_data;
     wire                 length_error;
 
@@ -202,13 +208,18 @@ module wdec_partition #(
         .block_offsets_bad (block_offsets_bad),
         .block_pairs       (block_pairs),
         .block_length      (block_length),
+        .block_words       (block_words),
         .context_report    (context_report),
         .context_need      (context_need),
+        .context_took      (context_took),
         .context_block     (context_block),
         .grant             (grant),
         .grant_last        (grant_last),
+        .grant_ahead       (grant_ahead),
         .router_block      (router_block),
         .word_valid        (word_valid),
+        .word_standby      (word_standby),
+        .word_block        (word_block),
         .word_data         (word_data),
         .length_error      (length_error)
     );
@@ -245,7 +256,7 @@ module wdec_partition #(
                 .write_parity      (write_parity),
                 .write_address     (write_address),
                 .write_data        (write_data),
-                .bist_enable       (bist_en),
+                .bist_enable       (bist_select),
                 .bist_valid        (bist_access),
                 .bist_write        (bist_write_now),
                 .bist_address      (bist_address),
@@ -254,11 +265,15 @@ module wdec_partition #(
                 .router_block      (router_block),
                 .grant             (grant),
                 .grant_last        (grant_last),
+        .grant_ahead       (grant_ahead),
                 .word_valid        (word_valid[2*l +: 2]),
+                .word_standby      (word_standby[2*l +: 2]),
+                .word_block        (word_block),
                 .word_data         (word_data[64*l +: 64]),
                 .context_block     (context_block[4*l +: 4]),
                 .report            (context_report[2*l +: 2]),
                 .need              (context_need[2*l +: 2]),
+                .took              (context_took[2*l +: 2]),
                 .pop               (pop[2*l +: 2]),
                 .pair_valid        (pair_valid[2*l +: 2]),
                 .pair_data         (pair_data[32*l +: 32]),
@@ -297,7 +312,7 @@ module wdec_partition #(
             stat_error <= 4'd0;
             stat_idle <= 1'b0;
         end else begin
-            stat_error <= (stat_clear ? 4'd0 : stat_error) | error_event;
+            stat_error <= error_event;
             stat_idle <= ~|block_valid & input_empty & ~header_busy & ~build_busy & packer_empty;
         end
     end

@@ -130,11 +130,24 @@ module wdec_table_builder (
     generate
         for (s = 0; s < 16; s = s + 1) begin : g_code
             wire [3:0]  length;
-            wire [11:0] first;
+            wire [8:0]  length_hot;
+            reg  [11:0] first;
+            reg  [11:0] rank_aligned;
             wire [11:0] aligned;
             assign length = length_used[4*s +: 4];
-            assign first = (length == 4'd0) ? 12'd0 : first_code[12*(length-4'd1) +: 12];
-            assign aligned = first + ({8'd0, rank[4*s +: 4]} << (4'd8 - length));
+            assign length_hot = 9'd1 << length;
+
+            // one-hot selects keep the length decode off the adder's path
+            integer j;
+            always @(*) begin
+                first = 12'd0;
+                rank_aligned = 12'd0;
+                for (j = 1; j <= 8; j = j + 1) begin
+                    first = first | ({12{length_hot[j]}} & first_code[12*(j-1) +: 12]);
+                    rank_aligned = rank_aligned | ({12{length_hot[j]}} & ({8'd0, rank[4*s +: 4]} << (8 - j)));
+                end
+            end
+            assign aligned = first + rank_aligned;
             assign code_next[8*s +: 8] = aligned[7:0];
             assign mask_next[8*s +: 8] = ~(8'hff >> length);
             assign valid_next[s] = (length != 4'd0) & (aligned[11:8] == 4'd0);

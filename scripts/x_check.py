@@ -25,7 +25,7 @@ INPUTS = {
         "rst_n": (1, None), "test_mode": (1, "1'b0"), "scan_en": (1, "1'b0"), "scan_in": (5, "'0"),
         "in_valid": (1, "1'b0"), "in_header": (1, None), "in_data": (256, None), "out_ready": (1, "1'b1"),
         "bist_en": (1, "1'b0"), "bist_valid": (1, "1'b0"), "bist_write": (1, None), "bist_addr": (8, None),
-        "bist_data": (1, None), "bist_compare": (1, None), "bist_expect": (1, None), "stat_clear": (1, "1'b0"),
+        "bist_data": (1, None), "bist_compare": (1, None), "bist_expect": (1, None),
     },
 }
 

@@ -83,10 +83,6 @@ VSS = [
     ["M9", 368.280, 22.680], ["M9", 368.280, 65.880], ["M9", 368.280, 109.080], ["M9", 368.280, 152.280], ["M9", 368.280, 195.480], ["M9", 368.280, 238.680], ["M9", 368.280, 281.880], ["M9", 368.280, 325.080], ["M9", 368.280, 368.280], ["M9", 368.280, 411.480], ["M9", 368.280, 454.680],
 ]
 
-[[mutants.keep]]
-module = "wdec_header"
-reason = "tool: Verilator misreads the negative-offset part-selects that Yosys writes for the block table's variable-offset writes, so every run hangs on the netlist as Yosys reads it; kept as written until the RTL uses constant part-selects there"
-
 [[coverage.exclude]]
 module = "wdec_bist_seq"
 text = ["default: begin"]

@@ -49,10 +49,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
 
-[[mutants.keep]]
-module = "wdec_header"
-reason = "tool: Verilator misreads the negative-offset part-selects that Yosys writes for the block table's variable-offset writes, so every run hangs on the netlist as Yosys reads it; kept as written until the RTL uses constant part-selects there"
-
 [[coverage.exclude]]
 module = "wdec_part_bist"
 text = ["compare_now & mismatch"]
