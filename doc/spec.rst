@@ -402,32 +402,66 @@ Floorplan derivation
 
 The first synthesis of the partition gave 48,743 cells of 6,449.6 um2 and
 eight macros of 351.1 um2 (8.36 x 42 um), 9,258.5 um2 in all. At 64%
-utilization the core needs 14,466 um2. The core is 160 rows (43.2 um) tall,
-enough for one upright macro, so it is 334.854 um (6,201 sites) wide, and the
-die with its margins (1.08 um west and east, 0.54 um north and south) is
-337.014 x 44.280 um.
+utilization the core needs 14,466 um2, and that core area is kept.
 
-The logic shares the core's width less the macros' (268.0 um) by the area of
-its units in a synthesis that kept them apart:
+A first core of 160 rows (43.2 um), just taller than a macro, did not route:
+the two macros that stand back to back at each lane boundary block M2 to M4
+over the core's whole height, and 764 nets had to cross one such wall on the
+678 M6 tracks left there (global route overflow 7,199, ``runs/``). The core
+is therefore 184 rows (49.68 um) tall, which leaves 7.7 um of M2 and M4
+tracks above the macros, and 291.168 um wide for the same area. With margins
+of 1.08 um west and east and 0.54 um north and south the partition's die is
+293.328 x 50.760 um.
 
-==========================================  ===========  ================
-Part                                        Cell area    Width
-==========================================  ===========  ================
-input stage, builder, header, router, BIST  3,513 um2    145.476 um
-one lane's logic, four lanes                699 um2      28.370 um each
-packer                                      215 um2      8.964 um
-==========================================  ===========  ================
+The logic shares the core's width less the macros' by the area of its units
+in a synthesis that kept them apart: a west strip of 126.522 um for the input
+stage, header, builder, router and BIST interface, four lanes at a pitch of
+about 37 um each holding its two macros, and an east strip of 7.83 um for the
+packer.
 
-A lane with its two macros takes a pitch of 45.090 um.
+The frozen RTL synthesizes to 49,002 cells of 6,566.8 um2, so the partition
+starts at 64.8% of its core.
 
-The top's die is the partition's width plus a west strip of 30.024 um, an
-east strip of 4.32 um and margins of 1.08 um, 373.518 um wide, and 1.25 times
-that, 466.830 um, tall. Eight partitions and seven channels of 11.976 um
-make a column of 438.1 um, centred in the core. The channel is the widest
-under 12 um at which every partition's M4 pins fall on the top's M4 tracks
-(a pitch of 56.256 um, a multiple of 0.048 um). The top's first
-synthesis (25,348 cells, 3,730 um2) fills 27% of the west strip, which also
-carries the two trunks.
+The top's die is as wide as the partition, a west strip, an east strip of
+4.32 um and margins of 1.08 um, and 1.25 times as tall as it is wide. The
+height must hold eight partitions and seven channels. The top routes nothing
+through the channels (its logic and trunks are in the west strip, its M7 and
+the grid cross the partitions), so the channels are set only wide enough for
+the partitions' halos, 2.4 um or less. That gives a die of 340.038 x
+424.980 um (144,510 um2), a west strip of 40.230 um and channels of 2.136 um
+at a partition pitch of 52.896 um, a multiple of the M4 pitch so that every
+partition's M4 pins lie on the top's M4 tracks. The top's logic (26,308
+cells, about 3,900 um2) fills about a quarter of the west strip.
+
+=========================  ======================  ===========
+Outline at RTL freeze      Size (um)               Area (um2)
+=========================  ======================  ===========
+partition die              293.328 x 50.760        14,889
+partition core             291.168 x 49.680        14,465
+top die                    340.038 x 424.980       144,510
+channel between partitions 2.136
+=========================  ======================  ===========
+
+Size
+~~~~
+
+The first synthesis counted 48,743 cells a partition at ``LANES`` = 4 and
+25,348 at the top, about 415,000 in all against a planned 320,000. The four
+lanes hold about 43% of the partition's cell area (2,796 of 6,450 um2), and
+the input buffer, header, builder, router and packer do not shrink with fewer
+lanes, so ``LANES`` = 3 would give about 43,500 cells a partition (about
+374,000 in all) but only 48 macros.
+``LANES`` stays at 4, which keeps the 64 macros of the requirement, the
+chunk count of eight that the packer and the result packet assume, and the
+floorplan above. The cell counts are estimates and no logic was added or cut
+to reach them.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that this section is part of. The outline
+above is derived from it. Later RTL changes need a report, a review finding
+or a failing test as their reason.
 
 Reference model
 ---------------

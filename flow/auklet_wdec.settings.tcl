@@ -11,7 +11,7 @@ set timing_modes {func bist shift}
 set row_height 0.270
 set site_width 0.054
 set aspect 1.25
-set partition_channel 12.0
+set partition_channel 2.4
 set west_strip 30.024
 set core_margin 1.080
 set east_strip 4.320

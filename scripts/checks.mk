@@ -18,3 +18,8 @@ check-faults-%:
 	bash tests/faults/floorplan_faults.sh $*
 
 .PHONY: check-floorplan check-vt-share check-macro-slack
+
+# the bump array that sign-off feeds the top's grid from, written from the routed top
+bumps: $(BUILD)/auklet_wdec/final.def
+	python3 scripts/gen_bumps.py $< signoff/auklet_wdec.bumps.toml
+.PHONY: bumps
