@@ -1,9 +1,10 @@
 #!/bin/bash
-# proves a level's last netlist equal to its RTL: eqcheck.sh LEVEL FOLDER THREADS
+# proves a level's last netlist equal to its RTL: eqcheck.sh LEVEL FOLDER THREADS [NETLIST]
 set -euo pipefail
 level=$1
 folder=$(realpath "$2")
 threads=$3
+netlist=${4:-final.v}
 kit=$PLATFORM_DIR
 root=$PWD
 
@@ -47,7 +48,7 @@ gatesyn ref --top $level "${lib_args[@]}" "${boxes[@]}" --remove-port scan_out -
     -o "$work/in/ref.v" --findings "$work/findings.txt" $rtl > "$work/ref.log" 2>&1
 
 # netlist of the last stage, with scan_out turned into an inner net
-python3 tools/drop_port.py "$folder/3_3_place.v" scan_out > "$work/in/net.v"
+python3 tools/drop_port.py "$folder/$netlist" scan_out > "$work/in/net.v"
 
 list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB

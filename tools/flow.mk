@@ -60,8 +60,8 @@ doc/images/%_placed.png: $(call stamps,flow/image.tcl) $(BUILD)/%/3_3_place.def
 
 # equivalence of the last netlist of the flow against the RTL
 equivalence: $(PART)/eqcheck.pass $(TOP)/eqcheck.pass
-$(BUILD)/%/eqcheck.pass: $(call stamps,tools/eqcheck.sh) $(BUILD)/%/3_3_place.odb
-	tools/eqcheck.sh $* $(BUILD)/$* $(THREADS)
+$(BUILD)/%/eqcheck.pass: $(call stamps,tools/eqcheck.sh) $(BUILD)/%/final.v
+	tools/eqcheck.sh $* $(BUILD)/$* $(THREADS) final.v
 	touch $@
 .PHONY: equivalence
 
