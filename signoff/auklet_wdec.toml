@@ -28,9 +28,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "wdec_partition"
-lef = "$part/wdec_partition.lef"
+lef = "$part/final.lef"
 gds = "$part/final.gds"
-lib = { slow = "$part/wdec_partition_slow.lib", typical = "$part/wdec_partition_typical.lib", fast = "$part/wdec_partition_fast.lib" }
+lib = { slow = "$part/final_slow.lib", typical = "$part/final_typical.lib", fast = "$part/final_fast.lib" }
 
 # scan ports outside shift, where scan_en holds the chains still
 [[timing.port]]
