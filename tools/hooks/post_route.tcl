@@ -1,6 +1,6 @@
 set_deadline none
 
 # mend the router's last markers and check the wiring by metal
-set violations [finish_route]
-puts "router violations left: $violations"
-check_wiring
+set ::route_violations [finish_route]
+incr ::route_violations [check_wiring]
+puts "router violations left: $::route_violations"
