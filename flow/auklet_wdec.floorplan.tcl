@@ -15,7 +15,14 @@ set master [[dict get $partitions 0] getMaster]
 set partition_width [expr {[$master getWidth] / $dbu}]
 set partition_height [expr {[$master getHeight] / $dbu}]
 set die_width [expr {2 * $core_margin + $west_strip + $partition_width + $east_strip}]
+
+# the die is widened, and with it the west strip, until its height holds the column
+set column_least [expr {$count * $partition_height + ($count - 1) * $partition_channel + 2 * $core_margin}]
+set die_width [expr {max($die_width, $column_least / $aspect)}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+set west_strip [expr {$die_width - 2 * $core_margin - $partition_width - $east_strip}]
+puts "floorplan: west strip [format %.3f $west_strip] um"
+
 set die_height [expr {round($die_width * $aspect / $row_height) * $row_height}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set channel [expr {min($partition_channel, floor(($core_height - $count * $partition_height) / ($count - 1) / $row_height) * $row_height)}]

@@ -5,6 +5,10 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set die_top [expr {[$die yMax] / $dbu}]
 set middle [expr {$die_top / 2.0}]
+# on an M4 track, or the router cannot reach the pin
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$tracks getGridPatternY 0] origin count step
+set middle [expr {($origin + round(($middle * $dbu - $origin) / double($step)) * $step) / $dbu}]
 
 # partitions by their placed rows, for the east ports of each MAC column
 set rows {}

@@ -104,7 +104,7 @@ report_clock_latency
 hook post_cts_repair
 repair_design
 repair_test_trees
-repair_timing -setup -hold -hold_margin 10
+repair_timing -setup -hold -hold_margin 5
 detailed_placement
 check_placement
 

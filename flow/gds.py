@@ -22,7 +22,7 @@ config.lef_files = [
     os.path.join(kit, "lef", "fakeram7_256x32.lef"),
     *[os.path.abspath(lef) for lef in extra_lefs],
 ]
-config.read_lef_with_def = True
+config.read_lef_with_def = False
 config.macro_layout_files = [
     *[os.path.join(kit, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")],
     *[os.path.abspath(layout) for layout in extra_gds],

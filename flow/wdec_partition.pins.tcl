@@ -21,6 +21,10 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set middle [expr {([$die yMax] + [$die yMin]) / 2.0 / $dbu}]
+# on an M4 track, or the router cannot reach the pin
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$tracks getGridPatternY 0] origin count step
+set middle [expr {($origin + round(($middle * $dbu - $origin) / double($step)) * $step) / $dbu}]
 place_pin -pin_name clk -layer M4 -location [list 0.096 $middle] -pin_size {0.192 0.024}
 
 place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks

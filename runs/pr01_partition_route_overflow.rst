@@ -78,4 +78,4 @@ the pin snapped to an M4 track (0.012 um plus a multiple of 0.048 um) both
 routed. The marker left in tr01 is the same fault on the top's own clock
 port (206.145 um), and the present top floorplan has it too (233.415 um).
 
-Not checked here: the ECO stage, sign-off's extraction and its own checks.
+The first sign-off of pr02 is recorded in ps01.

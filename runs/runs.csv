@@ -17,3 +17,10 @@ t08,2026-12-25,auklet_wdec,detailed placement,+85.6,0,,0.099 (placement density)
 pr01,2026-12-25,wdec_partition,global route (overflow; stopped),-97.0 (at global route),,+8.4 (FF after tree),7199,,10266,9ab30af + working tree
 pr02,2026-12-25,wdec_partition,final (taller core in a scratch copy of the settings),+8.7,0,+11.3 (FF),0,0,10424,9ab30af + working tree
 tr01,2026-12-25,auklet_wdec,final (scratch; on pr02's views),+44.4,0,+12.5 (FF),0,1,124595,9ab30af + working tree
+ps01,2026-12-25,wdec_partition,sign-off timing/layout/decks on pr02 (FAIL: electrical; power and ir not measured),+18.4,0,+10.9,0,0,10424,9ab30af + working tree
+pr03,2026-12-25,wdec_partition,final (make; ECO repaired setup -24.8 to +0.9),+0.9,0,+10.8 (FF),0,0,10244,5f72375 + working tree
+tr02,2026-12-25,auklet_wdec,final (make),+74.9,0,+15.0 (FF),0,0,124411,5f72375 + working tree
+pr04,2026-12-25,wdec_partition,global route (stopped at the gate),-123.4 (at global route),,+10.5 (FF),0,,10593,3b0f9ec + working tree
+pr05,2026-12-25,wdec_partition,detailed route (markers left),-52.6 (at global route),,+10.4 (FF),0,1178,10766,3b0f9ec + working tree
+pr06,2026-12-25,wdec_partition,final (make),+8.1,0,+10.1 (FF),0,0,10705,3b0f9ec + working tree
+tr03,2026-12-25,auklet_wdec,final (make; on pr06's views),+73.6,0,+12.1 (FF),0,0,124379,3b0f9ec + working tree
