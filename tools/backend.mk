@@ -57,3 +57,15 @@ top_final: $(TOP)/final.gds $(TOP)/final.v
 routed_images: doc/images/wdec_partition_routed.png doc/images/auklet_wdec_routed.png
 backend: partition_final top_final routed_images
 .PHONY: partition_final top_final routed_images backend
+
+# hand-off views of the top: abstract and one timing model a corner, from the final layout
+$(TOP)/final.lef $(TOP)/final_slow.lib &: $(call stamps,$(TOP)/6_final.odb $(TOP)/final.spef flow/views.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC))
+	SDC_TIMING_VIEW=1 FLOW_LEVEL=auklet_wdec FLOW_IN=$(TOP)/6_final.odb FLOW_CORNER=SS FLOW_SDC=constraints/auklet_wdec.func.sdc \
+	FLOW_PARTITION_LEF=$(PART)/final.lef FLOW_PARTITION_LIB=$(PART)/final_slow.lib \
+	FLOW_VIEW_SPEF=$(TOP)/final.spef FLOW_VIEW_LIB=$(TOP)/final_slow.lib FLOW_VIEW_LEF=$(TOP)/final.lef FLOW_HOOKS=$(HOOKS) \
+		$(PNR) flow/views.tcl > $(TOP)/logs/8_views_slow.log 2>&1 || { tail -40 $(TOP)/logs/8_views_slow.log; exit 1; }
+$(TOP)/final_typical.lib $(TOP)/final_fast.lib: $(TOP)/final_%.lib: $(call stamps,$(TOP)/6_final.odb $(TOP)/final.spef flow/views.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC))
+	SDC_TIMING_VIEW=1 FLOW_LEVEL=auklet_wdec FLOW_IN=$(TOP)/6_final.odb FLOW_CORNER=$(if $(filter fast,$*),FF,TT) FLOW_SDC=constraints/auklet_wdec.func.sdc \
+	FLOW_PARTITION_LEF=$(PART)/final.lef FLOW_PARTITION_LIB=$(PART)/final_$*.lib \
+	FLOW_VIEW_SPEF=$(TOP)/final.spef FLOW_VIEW_LIB=$@ FLOW_HOOKS=$(HOOKS) \
+		$(PNR) flow/views.tcl > $(TOP)/logs/8_views_$*.log 2>&1 || { tail -40 $(TOP)/logs/8_views_$*.log; exit 1; }
