@@ -39,10 +39,10 @@ signoff-build:
 	$(MAKE) --no-print-directory partition_final top_final
 
 signoff-partition:
-	signoff run signoff/wdec_partition.toml
+	signoff run signoff/wdec_partition.toml --record
 
 signoff-top:
-	signoff run signoff/auklet_wdec.toml
+	signoff run signoff/auklet_wdec.toml --record
 
 SIGNOFF_STEPS := signoff-build signoff-partition signoff-top check-scan-final check-reset-x-final \
 	check-flat-timing check-macro-slack check-vt-share-final check-floorplan-final check-ir-bist
