@@ -17,9 +17,16 @@ Parameters
 =========  =====  ==============================================================
 Name       Value  Meaning
 =========  =====  ==============================================================
-``LANES``  4      lanes per partition (2 to 6); set once in ``wdec_partition``
+``LANES``  4      lanes per partition; set once in ``wdec_partition``
 C          8      chunks per block, ``2 * LANES``
 =========  =====  ==============================================================
+
+The requirement accepts 2 to 6 lanes, but the partition RTL holds for
+``LANES`` = 4 alone. The packer takes one round of C pairs for each output
+beat of eight pairs, so C must be 8, and the router frees at most one payload
+beat a round, which holds for C up to 8. The header, contexts and lanes follow
+the parameter. Another lane count needs a packer that splits or joins rounds
+and a review of the output format.
 
 Top level
 ---------
@@ -196,7 +203,9 @@ these counters is k+1 or k+2. No unit gets further while block k is held,
 because the header of block k+2, which has the same parity, is only taken
 after block k is finished. Parity b is then freed. A header token is sent
 when the header register is free, the builder is idle and the parity of the
-next header is free.
+next header is free. A block with no pair can be freed while its table is
+still being written, so a new header clears the table-ready flag of its
+parity, and only its own build sets it.
 
 ``stat_idle`` is registered. It is 1 when no block is held, the input register
 and payload buffer are empty, no header is half received, the builder is idle
@@ -236,15 +245,19 @@ Context
 A lane holds two contexts. Context ``x`` of lane ``l`` decodes chunk
 ``c = 2l + x``. A context keeps:
 
-* a bit buffer of 64 bits, left-aligned, with its fill count and a pending
-  shift;
+* a bit buffer of 48 bits, left-aligned, with its fill count and a pending
+  shift. The refill rule keeps a chunk at 47 bits or fewer, and a word only
+  arrives while fewer than 16 bits are held;
 * ``held``, the code bits that the refill rule counts: words taken times 32
   less the bits of completed pairs;
-* the chunk's words and symbols left, from the header unit;
+* the chunk's words and symbols left, from the header unit, with registered
+  flags for no word, one word and no symbol left;
 * the symbol and bits of a pair in assembly;
-* a queue of finished pairs, 4 deep, each with its two symbols and block
+* a queue of finished pairs, 5 deep, each with its two symbols and block
   parity;
-* the bit counts of finished pairs that ``held`` has not yet taken, 4 deep.
+* the bit counts of finished pairs that ``held`` has not yet taken, 6 deep;
+* a standby word with the round 0 grant of the next block, for a grant that
+  comes while the context still decodes its block.
 
 Pairs are formed from the chunk's symbols in order, two at a time. When the
 block has an odd N, the chunk that holds pair P-1 ends with a pair of one
@@ -252,51 +265,109 @@ symbol.
 
 The lane issues one table read a cycle, alternating between its contexts, so
 each context closes its loop in two cycles. In the first (issue) cycle the
-context applies the shift found in its last decode, inserts a word that
-arrives, and its window goes through the lane's address mux (context,
-builder, BIST) into the macro of its block parity. A word that arrives in
-that cycle is already in the window. In the second (decode) cycle the read
-data gives the entry, the usable symbols are taken and the shift by their bits
-is registered. A word that arrives in a decode cycle is placed at the fill
-point ahead of the shift. The taken symbols are assembled into pairs in the
-next cycle, which pushes the pairs into the queue and their bit counts toward
-``held``. The read data goes from the macro pins into this logic with no
-register, bypass or mux other than the table select.
+window goes through the lane's address mux (context, builder, BIST) into the
+macro of its block parity. The window is taken from registers alone: a word
+that arrives is placed at the fill point of the registered buffer, and the
+shift found in the last decode then selects the top eight bits. The buffer
+register takes the shifted buffer with the word at the shifted fill point. In
+the second (decode) cycle the read data gives the entry, the usable symbols
+are taken and the shift by their bits is registered. A word that arrives in a
+decode cycle is placed at the fill point ahead of the shift. The taken symbols
+are assembled into pairs in the next cycle, which pushes the pairs into the
+queue and their bit counts toward ``held``. The read data goes from the macro
+pins into this logic with no register, bypass or mux other than the table
+select.
 
 A symbol is usable when its cumulative length is not 0, the chunk still owes
-that symbol, the queues have room for the pairs that it completes, and either
-the chunk owes no word or the cumulative length is at most the buffer's fill.
-A window that matches no code gives one symbol 0 of 8 bits. It is used once 8
-bits are present or the chunk owes no word, and it raises overrun. Reading
-past the chunk's words also raises overrun. A block whose offsets are bad
-raises the offsets flag alone, so its overrun and length findings are dropped.
-The codebook of the pair's block expands the pair at the queue head for the
-packer.
+that symbol, the queues have room for the pairs that it completes, at most two
+pairs are completed by the read, and either the chunk owes no word or the
+cumulative length is at most the buffer's fill. A window that matches no code
+gives one symbol 0 of 8 bits. It is used once 8 bits are present or the chunk
+owes no word, and it raises overrun. Reading past the chunk's words also
+raises overrun. A block whose offsets are bad raises the offsets flag alone,
+so its overrun and length findings are dropped. The codebook of the pair's
+block expands the pair at the queue head for the packer.
+
+A context leaves its block when its last symbols have been decoded and it owes
+no word, and starts the next block in the same cycle if that block's header is
+here. With the next block's round 0 already granted it starts from its standby
+word, so that its first read is issued in the cycle after its last decode.
 
 Refill handshake
 ~~~~~~~~~~~~~~~~
 
-The router walks the rounds of a block, r = 0 to R-1 with R = ceil(P/C). A
-context reports for round r once its pair of round r-1 is complete (at once
-for r = 0) and round r-1 has been granted. The report carries ``need``, which
-is ``held < 16`` and a word left. When every context has reported for round
-r, the router grants round r to all of them in one cycle and gives each
-context with ``need`` its word, taken in chunk order from the payload. A
-context may decode ahead from its buffer while it waits for a grant. After the
-grant of round R-1 the router drops the block's remaining words, up to L, and
-moves to the next block. Reports, grants and words carry the context's block
-counter (two bits), so a context that has moved on to the next block waits
-there.
+The router walks the rounds of a block, r = 0 to R-1 with R = ceil(P/C).
+Round 0 gives a word to every chunk that has one, whatever the contexts
+report, so the router grants it as soon as the block's header is here. For
+r of 1 or more a context reports for round r once its pair of round r-1 is
+complete and round r-1 has been granted. The report carries ``need``, which is
+``held < 16`` and a word left. When every context has reported for round r,
+the router grants round r to all of them in one cycle and sends each context
+with ``need`` its word, taken in chunk order from the payload, in the next
+cycle. A context may decode ahead from its buffer while it waits for a grant.
+Reports, grants and words carry the block counter (two bits), so a context
+that has moved on to the next block waits there.
 
-A report is made from the bit count of a pair in the cycle in which the pair
-is assembled, so round r can be granted two cycles after the decode that
-completes pair r-1 in the last context. A context whose pairs are all decoded
-and which owes no word leaves the block without waiting for its last grants.
-A context with no pair in a block leaves it at once, so a run of short blocks
-can put a context two blocks ahead of the router. The router counts a context
-that is one or two blocks ahead as reported, with no need. It aligns words
-from the first two beats of the payload buffer and frees at most one beat a
-cycle.
+A context that waits for its next pair reports in the cycle after the decode
+that completes it. That decode registers the report and the need from the
+pair's cumulative length against a bound prepared from ``held``, and the pair
+itself is assembled in the next cycle. Round r is therefore granted in the
+cycle after the decode that completes pair r-1 in the last context, and its
+words reach the contexts in the following cycle. A report that is granted in
+the cycle of such a decode counts the granted word at once.
+
+The word of chunk c in round r is known once every chunk before c has
+reported for round r. The router offers it from then on, and a context that
+has reported with ``need`` takes it in that cycle, ahead of the grant. The
+grant then sends that context no word. A round is granted only when the words
+present in the first two beats of the payload buffer cover eight words or the
+block's words left, whichever is fewer, so that the count of the needs is not
+on the path of the grant.
+
+Once the last payload beat of a block is at the head of the buffer, or the
+block has none left, and the next block's header is here with more than one
+round, the router grants round 0 of the next block from that block's first
+beat, in a cycle with no grant of the current block. A context that is still
+in the current block keeps the grant and its word in its standby register.
+The last grant of a block also frees the rest of its last beat, and the router
+goes on with round 1 of the next block, or with round 0 if that was not
+granted ahead. A block whose L leaves further beats has them dropped, one a
+cycle. The router frees at most two beats a cycle.
+
+A context whose pairs are all decoded and which owes no word leaves the block
+without waiting for its last grants. A context with no pair in a block leaves
+it at once, so a run of short blocks can put a context two blocks ahead of the
+router. The router counts a context that is one or two blocks ahead as
+reported, with no need.
+
+Payload buffer
+~~~~~~~~~~~~~~
+
+The input stage registers every beat and keeps payload beats in a buffer of 8
+beats, the credit count with which the top starts each partition. The depth
+needed follows from the credit round trip:
+
+============================================================  ======
+Step                                                          Cycles
+============================================================  ======
+beat freed by the router, ``in_credit`` registered             1
+two trunk stations up to the dispatcher                        2
+credit counted, beat taken from the head register              1
+trunk register and two stations down to ``in_``                3
+input register, then the buffer entry                          2
+round trip                                                     9
+============================================================  ======
+
+The lanes take at most one word a cycle (four reads of at most 8 bits), so a
+beat lasts at least 8 cycles and the round trip holds 2 beats in flight. The
+router reads from the first two beats, since a round can straddle two beats
+and the next block's round 0 is read from the second one. That gives 4 beats.
+The west stream adds head-of-line waits, since a beat for another partition
+can hold it while this partition still has credit. In the workload case with
+the top, 4 beats leave a gap of 10 cycles at a block boundary and 5 beats keep
+the rate and every boundary, so 5 beats are enough. The depth and the top's
+credit count change together, and both stay at 8 until the top's count
+follows.
 
 Packer
 ~~~~~~
@@ -305,7 +376,8 @@ Pair p of a block is in round ``r = p div C`` at place ``j = p mod C`` and
 comes from chunk ``(j + r) mod C``. The packer takes the eight pairs of a beat
 from the queues of their chunks when all are present, fills places beyond P
 with zeros and writes the beat into a two-entry skid buffer. A beat holds one
-block only. The packer takes one round a beat, which holds for C = 8 alone.
+block only. A pair that is decoded in cycle t is assembled in t+1 and can leave
+in a beat in t+2.
 
 Memory BIST
 -----------
@@ -372,8 +444,9 @@ The paths into and out of the macros must keep 90 ps in ``func``. Placement
 and repair aim at that margin directly: during those steps the macros' clock
 pins are taken 90 ps late, and paths into them get 180 ps more setup
 uncertainty. At placement with ideal clocks the macro to register paths keep
-111 ps and the register to macro paths 108 ps, so the clock tree is to clock
-the macros at the mean arrival of the lane registers, with no lead.
+118 ps and the register to macro paths 127 ps, so the clock tree is to clock
+the macros at the mean arrival of the lane registers, with no lead; any lead
+or lag under 27 ps keeps both above 90 ps.
 
 Floorplan
 ---------
@@ -526,8 +599,25 @@ d = 2 the Laplacian and channel-structured blocks fall to 2.27-2.40 at any
 depth, so report, grant and word must reach the buffer within the next read
 of the context, or one cycle later at most.
 
+The RTL behaves as d = 1 with the early report, and as d = 0 for a word that
+a context takes ahead of its grant. Its queue entry leaves a cycle later than
+the model's, which one more entry makes up for. The partition's own testbench
+gives these rates on the ``workload`` case:
+
+========================  ===========  ===========  ===========
+Partition RTL             Q = 4        Q = 5        Q = 6
+========================  ===========  ===========  ===========
+partitions 0-7            2.55-2.64    2.60-2.72    2.60-2.73
+lowest (partition 2)      2.55         2.60         2.60
+========================  ===========  ===========  ===========
+
+The queue is 5 deep, the smallest depth that reaches 2.6 on the lowest
+partition; a sixth entry adds about 0.01 there. With the top, the testbench measures 2.60 on the
+workload, and the largest gap at a block boundary is 2 cycles against 4 to 6
+inside the blocks.
+
 The legal code of 1-bit and 8-bit codes mixed 6 to 1 averages 2 bits a weight
 but pools only 2.36 symbols a read, and gives 1.91 weights a lane a cycle at
-Q = 4. This is a limit of the four-symbol lookup. The throughput target
+Q = 4 in the model. This is a limit of the four-symbol lookup. The throughput target
 applies to the workload's distributions, and this code is listed as an
 exception.
