@@ -36,6 +36,7 @@ top = layout.top_cell()
 
 # a block's layout brings its own copy of each cell, which the reader renames (NAME$1):
 # its instances go back to the kit's cell and the copy is dropped
+placed = sum(cell.child_instances() for cell in layout.each_cell())
 for cell in list(layout.each_cell()):
     match = re.fullmatch(r"(.+)\$\d+", cell.name)
     if not match or not layout.has_cell(match.group(1)):
@@ -45,8 +46,12 @@ for cell in list(layout.each_cell()):
         print(f"cell {cell.name} differs from {original.name}")
         sys.exit(1)
     for parent in list(cell.each_parent_inst()):
-        parent.inst().cell_index = original.cell_index()
+        parent.child_inst().cell_index = original.cell_index()
     layout.delete_cell(cell.cell_index())
+kept = sum(cell.child_instances() for cell in layout.each_cell())
+if kept != placed:
+    print(f"{placed - kept} instances lost while folding the copies")
+    sys.exit(1)
 
 # every placed cell needs a layout, except the SRAM model, which has none
 empty = sorted(

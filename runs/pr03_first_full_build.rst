@@ -65,6 +65,6 @@ with the insertion delay of the partition's view (219 to 295 ps at SS): its
 latency runs from 165 ps at the partitions' pins to 441 ps at its own
 registers.
 
-Each make call still rebuilt the partition from its floorplan, even with
-no input changed, and the cause was not found. The sign-off runs of both
-levels are recorded in ps02.
+The RTL changed during these runs, so later make calls synthesized the
+partition again and rebuilt it from its floorplan (pr04 to pr06). The
+sign-off runs of both levels, on pr06 and tr03, are recorded in ps02.
