@@ -43,7 +43,7 @@ set spef [setting IR_SPEF build/$level/final.spef]
 set partition_lef [setting IR_PARTITION_LEF build/$part/final.lef]
 set partition_lib [setting IR_PARTITION_LIB build/$part/final_typical.lib]
 set limits_file [setting IR_LIMITS signoff/$level.limits.toml]
-set config_file [setting IR_CONFIG signoff/$level.toml]
+set config_file [setting IR_CONFIG signoff/$level.bumps.toml]
 set inputs [list $def_file $spef $limits_file]
 if {$level eq $top} {
     lappend inputs $partition_lef $partition_lib $config_file $out/$part.power

@@ -58,8 +58,9 @@ def main():
         points = bumps(found.get(net, {}))
         if not points:
             sys.exit(f"gen_bumps: no M8 and M9 crossing on {net}")
-        entries = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
-        lines.append(f"{net} = [{entries}]")
+        lines.append(f"{net} = [")
+        lines.extend(f'    ["M9", {x:.3f}, {y:.3f}],' for x, y in points)
+        lines.append("]")
         print(f"gen_bumps: {net}: {len(points) // len(PAD_POINTS_UM)} bumps, {len(points)} points")
     open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 
