@@ -265,18 +265,16 @@ symbol.
 
 The lane issues one table read a cycle, alternating between its contexts, so
 each context closes its loop in two cycles. In the first (issue) cycle the
-window goes through the lane's address mux (context, builder, BIST) into the
-macro of its block parity. The window is taken from registers alone: a word
-that arrives is placed at the fill point of the registered buffer, and the
-shift found in the last decode then selects the top eight bits. The buffer
-register takes the shifted buffer with the word at the shifted fill point. In
-the second (decode) cycle the read data gives the entry, the usable symbols
-are taken and the shift by their bits is registered. A word that arrives in a
-decode cycle is placed at the fill point ahead of the shift. The taken symbols
-are assembled into pairs in the next cycle, which pushes the pairs into the
-queue and their bit counts toward ``held``. The read data goes from the macro
-pins into this logic with no register, bypass or mux other than the table
-select.
+context applies the shift found in its last decode, inserts a word that
+arrives, and its window goes through the lane's address mux (context,
+builder, BIST) into the macro of its block parity. A word that arrives in
+that cycle is already in the window. In the second (decode) cycle the read
+data gives the entry, the usable symbols are taken and the shift by their bits
+is registered. A word that arrives in a decode cycle is placed at the fill
+point ahead of the shift. The taken symbols are assembled into pairs in the
+next cycle, which pushes the pairs into the queue and their bit counts toward
+``held``. The read data goes from the macro pins into this logic with no
+register, bypass or mux other than the table select.
 
 A symbol is usable when its cumulative length is not 0, the chunk still owes
 that symbol, the queues have room for the pairs that it completes, at most two
@@ -401,9 +399,10 @@ is given in :doc:`interface`.
 Clock gates (``wdec_clock_gate``) switch off the registers of idle lanes.
 Each lane has one gate, open while its partition holds a block. The macros'
 address, data and enables come from the partition's BIST command register
-while the ``bist_en`` port is 1. The select is that port itself, and both
-sides of the select are timed in every mode. The fail flags
-clear in the first cycle of ``bist_en``.
+while its copy of ``bist_en``, registered with the commands, is 1. The port
+thus reaches no macro pin directly, and the first operation follows
+``bist_en`` by more than that cycle. Both sides of the select are timed in
+every mode. The fail flags clear in the first cycle of ``bist_en``.
 Macros that are not read or written have their chip enable low and draw no
 dynamic power. The macros' clock pins are clocked at the mean arrival of the
 lane registers (see Budgets).
@@ -444,9 +443,9 @@ The paths into and out of the macros must keep 90 ps in ``func``. Placement
 and repair aim at that margin directly: during those steps the macros' clock
 pins are taken 90 ps late, and paths into them get 180 ps more setup
 uncertainty. At placement with ideal clocks the macro to register paths keep
-118 ps and the register to macro paths 127 ps, so the clock tree is to clock
-the macros at the mean arrival of the lane registers, with no lead; any lead
-or lag under 27 ps keeps both above 90 ps.
+143 ps and the register to macro paths 143 ps, so the clock tree is to clock
+the macros at the mean arrival of the lane registers, with no lead. Any lead
+or lag of the macros' clock under 50 ps keeps both above 90 ps.
 
 Floorplan
 ---------
