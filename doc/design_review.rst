@@ -114,8 +114,9 @@ on the placed design.
    * - S1
      - Macros turned by 90 degrees cannot be made in a FinFET kit.
      - high
-     - Macros stand upright (R0 or MY), and the partition becomes about
-       247 x 44 um.
+     - Macros stand upright (R0 or MY). The partition is 293.328 x
+       50.760 um, a core tall enough for an upright macro and for M2 and M4
+       tracks above it.
      - floorplan check
    * - S2
      - The refill rule asked a finished chunk for words that it does not

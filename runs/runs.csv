@@ -24,3 +24,6 @@ pr04,2026-12-25,wdec_partition,global route (stopped at the gate),-123.4 (at glo
 pr05,2026-12-25,wdec_partition,detailed route (markers left),-52.6 (at global route),,+10.4 (FF),0,1178,10766,3b0f9ec + working tree
 pr06,2026-12-25,wdec_partition,final (make),+8.1,0,+10.1 (FF),0,0,10705,3b0f9ec + working tree
 tr03,2026-12-25,auklet_wdec,final (make; on pr06's views),+73.6,0,+12.1 (FF),0,0,124379,3b0f9ec + working tree
+tr04,2026-12-25,auklet_wdec,final (make; channels 2.4 um; on pr06's views),+52.6,0,+14.5 (FF),0,0,144510 (die),2cf002d
+ps02,2026-12-25,wdec_partition,sign-off on pr06 (FAIL: record only),+18.3,0,+9.9,0,0,10705,3b0f9ec + working tree
+ts01,2026-12-25,auklet_wdec,sign-off on tr03 (FAIL: lvs drc ir crossings mutants levels record),+67.8,0,+13.1,0,1 (cells) + 11 rules,124379,3b0f9ec + working tree

@@ -53,11 +53,13 @@ modes = ["func", "bist"]
 stages = 2
 reason = "rst_n is asserted asynchronously from outside and enters a two-stage synchronizer in wdec_reset"
 
+# scan inputs outside shift
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the synchronizer, and the tester drives rst_n as a timed input with the 2 ns north budget"
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan_en is 0 in func and bist, so no flop selects its scan input and the tester holds scan_in still; only shift times these ports"
 
 [[coverage.exclude]]
 module = "wdec_bist_seq"
