@@ -69,21 +69,21 @@ Header
 
 A header is two beats.
 
-=========  ============  ======================================================
-Beat, bits Field         Meaning
-=========  ============  ======================================================
-0, 255:252 kind          4'h1
-0, 248     last          no header follows this one (see above)
-0, 251:249 flags         reserved, 0
-0, 247:232 channel       output channel; ``channel % 8`` must equal the destination
-0, 231:216 N             weight count, 0 to 65535
-0, 215:200 L             payload length in 32-bit words
-0, 199:136 lengths       code length of symbol s at bits 136+4s+3:136+4s; 0 is unused, 1 to 8
-0, 135:8   codebook      INT8 weight of symbol s at bits 8+8s+7:8+8s
-0, 7:0     reserved      0
-1, 16c+15:16c  offset c  first word of chunk c in the chunk image, c = 0 to C-1
-1, rest    reserved      0
-=========  ============  ======================================================
+==============  ==========  ======================================================================
+Beat, bits      Field       Meaning
+==============  ==========  ======================================================================
+0, 255:252      kind        4'h1
+0, 248          last        no header follows this one (see above)
+0, 251:249      flags       reserved, 0
+0, 247:232      channel     output channel; ``channel % 8`` must equal the destination
+0, 231:216      N           weight count, 0 to 65535
+0, 215:200      L           payload length in 32-bit words
+0, 199:136      lengths     code length of symbol s at bits 136+4s+3:136+4s; 0 is unused, 1 to 8
+0, 135:8        codebook    INT8 weight of symbol s at bits 8+8s+7:8+8s
+0, 7:0          reserved    0
+1, 16c+15:16c   offset c    first word of chunk c in the chunk image, c = 0 to C-1
+1, rest         reserved    0
+==============  ==========  ======================================================================
 
 Chunk c is ``offset[c+1] - offset[c]`` words long and the last chunk
 ``L - offset[C-1]`` words. ``offset[0]`` must be 0. With ``LANES`` = 4 there
@@ -257,7 +257,7 @@ Item                                               cycles
 =================================================  =======
 reset synchronizer                                 2
 registered fan-out to the partitions               2
-clock gate opening (reset is ORed into its enable) 1
+clock gate opening (reset ORed into its enable)    1
 deepest pipeline cleared (one reset cycle clears)  1
 minimum ``rst_n`` low time                         8
 ``west_in_ready`` high after ``rst_n`` rises       at most 8

@@ -505,14 +505,14 @@ at a partition pitch of 52.896 um, a multiple of the M4 pitch so that every
 partition's M4 pins lie on the top's M4 tracks. The top's logic (26,308
 cells, about 3,900 um2) fills about a quarter of the west strip.
 
-=========================  ======================  ===========
-Outline at RTL freeze      Size (um)               Area (um2)
-=========================  ======================  ===========
-partition die              293.328 x 50.760        14,889
-partition core             291.168 x 49.680        14,465
-top die                    340.038 x 424.980       144,510
-channel between partitions 2.136
-=========================  ======================  ===========
+==========================  ======================  ===========
+Outline at RTL freeze       Size (um)               Area (um2)
+==========================  ======================  ===========
+partition die               293.328 x 50.760        14,889
+partition core              291.168 x 49.680        14,465
+top die                     340.038 x 424.980       144,510
+channel between partitions  2.136
+==========================  ======================  ===========
 
 Size
 ~~~~

@@ -14,22 +14,22 @@ fd94780 with the working tree, the partition at 184 rows and a die width of
 made, so the parasitics are the ones that ``flat_timing.tcl`` extracts from
 each final DEF, with the kit's via resistances.
 
-=============================  ================================  ===============  ======
-Check                          Figure                            Target           Result
-=============================  ================================  ===============  ======
-flat setup, func and bist, SS  +8.7 ps                           0 ps             pass
-flat setup, shift, SS          +1966.2 ps                        0 ps             pass
-flat setup, FF                 +258.1 ps                         0 ps             pass
-flat hold, SS                  +15.3 ps                          0 ps             pass
-flat hold, FF                  +8.6 ps                           0 ps             pass
-macro to register, func, SS    +36.8 ps                          90 ps            fail
-register to macro, func, SS    +8.7 ps                           90 ps            fail
-SLVT share, whole design       10.5% (partition 11.0%, top 4.2%) 25%              pass
-floorplan and scan, partition  20 items                                           pass
-floorplan and scan, top        30 items                                           pass
-IR drop in BIST, partition     VDD 0.811%, VSS 0.933%            1%               pass
-IR drop in BIST, top           not measured                      2%               fail
-=============================  ================================  ===============  ======
+=============================  =====================================  ===============  ======
+Check                          Figure                                 Target           Result
+=============================  =====================================  ===============  ======
+flat setup, func and bist, SS  +8.7 ps                                0 ps             pass
+flat setup, shift, SS          +1966.2 ps                             0 ps             pass
+flat setup, FF                 +258.1 ps                              0 ps             pass
+flat hold, SS                  +15.3 ps                               0 ps             pass
+flat hold, FF                  +8.6 ps                                0 ps             pass
+macro to register, func, SS    +36.8 ps                               90 ps            fail
+register to macro, func, SS    +8.7 ps                                90 ps            fail
+SLVT share, whole design       10.5% (partition 11.0%, top 4.2%)      25%              pass
+floorplan and scan, partition  20 items                                                pass
+floorplan and scan, top        30 items                                                pass
+IR drop in BIST, partition     VDD 0.811%, VSS 0.933%                 1%               pass
+IR drop in BIST, top           not measured                           2%               fail
+=============================  =====================================  ===============  ======
 
 The worst flat setup path runs from a context's fill counter into the
 address pin of a table macro in ``u_part1``::

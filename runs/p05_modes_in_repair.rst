@@ -11,14 +11,14 @@ p05 read one file that left ``bist_en`` free, meant to cover ``func`` and
 ``bist`` at once. Its worst slack was +24.7 ps, yet the ``bist`` constraints
 read on the same layout gave -46.7 ps on the same builder path, cell for cell:
 
-===================  ==================  ==================
-Cell on the path     Delay, ``bist_en``  Delay, ``bist_en``
-                     free                held at 1
-===================  ==================  ==================
-``_073258_`` OA33x2  59.5 ps             66.0 ps
-``_080960_`` OA332x1 39.8 ps             60.3 ps
-path arrival         799.6 ps            889.0 ps
-===================  ==================  ==================
+====================  ==================  ==================
+Cell on the path      Delay, ``bist_en``  Delay, ``bist_en``
+                      free                held at 1
+====================  ==================  ==================
+``_073258_`` OA33x2   59.5 ps             66.0 ps
+``_080960_`` OA332x1  39.8 ps             60.3 ps
+path arrival          799.6 ps            889.0 ps
+====================  ==================  ==================
 
 With a pin held constant the timer takes the state-dependent arcs of the
 cells behind it, and these are slower than the arcs it takes with the pin

@@ -29,15 +29,15 @@ The detailed route closed without a marker, but the extracted layout
 missed setup on four lane paths. The ECO stage repaired them on the routed
 database and routed the changes again, also without a marker:
 
-==========================  ===============  ===============
+===========================  ===============  ===============
 Figure, partition            routed           after the ECO
-==========================  ===============  ===============
+===========================  ===============  ===============
 setup, SS                    -24.8 ps         +0.9 ps
 total negative slack         -69.9 ps         0
 hold, SS / FF                +25.5 / +7.0 ps  +27.3 / +10.8 ps
 cells changed                                 15 resized, 248 hold buffers
 router markers               0                0
-==========================  ===============  ===============
+===========================  ===============  ===============
 
 The worst path after the ECO runs from a table macro's read data into a
 context's shift register (``g_lane[2]...shift_pending[7]``, +0.9 ps).
@@ -48,9 +48,9 @@ Top
 The top met timing at every step and needed no ECO repair beyond 55 hold
 buffers:
 
-==========================  =================  =================
+===========================  =================  =================
 Figure                       partition (pr03)   top (tr02)
-==========================  =================  =================
+===========================  =================  =================
 setup after the tree, SS     +0.7 ps            +24.0 ps
 setup at global route, SS    -54.8 ps           +63.8 ps
 setup, extracted, SS         +0.9 ps            +74.9 ps
@@ -58,7 +58,7 @@ hold, extracted, FF          +10.8 ps           +15.0 ps
 hold buffers, all stages     1,480              2,131
 router markers               0                  0
 cell area                    10,244 um2         124,411 um2
-==========================  =================  =================
+===========================  =================  =================
 
 The top's tree balances its registers against the partitions' clock pins
 with the insertion delay of the partition's view (219 to 295 ps at SS): its

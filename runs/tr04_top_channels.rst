@@ -12,16 +12,16 @@ west strip, its port buffers in the east strip, and its M7 wires and the
 M7 to M9 grid cross the partitions. The channel setting is now 2.4 um, which
 leaves room for the partitions' 1 um halos.
 
-=======================  =====================  =====================
+=======================  ======================  =====================
 Figure                   channel 12.0 um (tr03)  channel 2.4 um (tr04)
-=======================  =====================  =====================
-die (um)                 393.822 x 492.210      340.038 x 424.980
-die area (um2)           193,841                144,510
-west strip (um)          94.014                 40.230
-channels (um)            11.880                 2.040 to 2.232
-router markers           0                      0
-floorplan check          pass                   pass (30 items)
-=======================  =====================  =====================
+=======================  ======================  =====================
+die (um)                 393.822 x 492.210       340.038 x 424.980
+die area (um2)           193,841                 144,510
+west strip (um)          94.014                  40.230
+channels (um)            11.880                  2.040 to 2.232
+router markers           0                       0
+floorplan check          pass                    pass (30 items)
+=======================  ======================  =====================
 
 The bump array of the sign-off configuration was laid out for the old die,
 so it is now written from the routed DEF by ``scripts/gen_bumps.py``
