@@ -140,5 +140,6 @@ on the placed design.
      - high
      - Rotation and refill are defined per round of C pairs, and the packer
        cuts rounds into beats.
-     - model tests at C = 4, 6, 10 and 12. The RTL is built and tested at
-       LANES = 4 only.
+     - At LANES = 4 a round is a beat, so every bench run covers it. The
+       model and the RTL are built for C = 8 only, and the cases at 2, 3, 5
+       and 6 lanes stand in the test plan of :doc:`verification`.

@@ -139,6 +139,20 @@ configuration packets at every header position                 ``config``, ``ran
 N = 0 blocks next to a header with ``last``                    ``short`` (destinations 0, 1, 3)     beat counts, status and east beats
 =============================================================  ===================================  ==========================================================
 
+Not yet built
+~~~~~~~~~~~~~
+
+The lane count is 4, and the model and the RTL handle C = 8 chunks alone
+(:doc:`spec`, Parameters). The cases below belong to other lane counts and
+are planned, not run.
+
+* ``LANES`` = 2 (C = 4): chunk 0 holds exactly 16 bits before a round and
+  its next four codes are 8 bits each. The refill per round of C pairs must
+  give it a word before its second pair, and the packer must cut two rounds
+  into one beat.
+* ``LANES`` = 6 (C = 12): a beat of eight pairs ends inside a round, so the
+  packer must carry the rest of the round into the next beat.
+
 Figures
 -------
 
