@@ -64,4 +64,8 @@ if empty:
     sys.exit(1)
 
 print(f"top cell {top.name}, {layout.cells()} cells, {sum(1 for _ in top.each_inst())} instances")
-layout.write(gds_out)
+
+# no time stamps, so that an unchanged layout streams to the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_out, save)
