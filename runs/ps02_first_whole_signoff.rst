@@ -79,4 +79,19 @@ runs along the partition's 0.288 um M6 pins and the top's 0.544 um M7
 straps (0.38 to 0.40 ohm a square, 8.2 ohm a V6 cut) into that node. The
 partition's own run, fed over all nine pins, gave 0.74%.
 
-Not run again yet: the top on the fixed GDS and grid.
+The decks were run again on the top streamed by the fixed script, with
+``--only drc,lvs`` (28 minutes). LVS passed, and of the DRC rules only the
+grid's via spacing was left::
+
+    PASS  lvs          7 of 7 items passed
+    FAIL  drc          3 of 4 items passed
+          fail rule/V6.S.1-2-3: 15988 of 'Min. spacing between V6 : 45nm' at (12.01, 103.68) ...
+
+==========================  =================  ===========================
+Check, top                  first run           decks again, fixed GDS
+==========================  =================  ===========================
+LVS                         fail (cells)        pass
+DRC rules failed            11 and the cells    1 (V6.S.1-2-3)
+==========================  =================  ===========================
+
+Not run again yet: the top on the new grid, which needs the top rebuilt.
