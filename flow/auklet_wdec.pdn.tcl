@@ -13,8 +13,8 @@ add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitc
 add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch $strap_m8_pitch -offset [expr {$strap_m8_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch -offset [expr {$strap_m9_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
 # wider cut pitches keep the stacked vias apart as the kit's via spacing rules ask
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
