@@ -30,5 +30,5 @@ ts01,2026-12-25,auklet_wdec,sign-off on tr04 (FAIL: lvs drc ir crossings mutants
 ts02,2026-12-25,auklet_wdec,sign-off decks on tr04 with the fixed GDS (lvs pass; drc V6.S.1-2-3 only),+67.8,0,+13.1,0,1 rule,144510 (die),0710f03 + working tree
 ps03,2026-12-25,wdec_partition,sign-off on pr06 with --record (FAIL: only the stale pending row of record),+18.3,0,+9.9,0,0,10705,f335c41
 tr05,2026-12-25,auklet_wdec,final (make; M2-M7 grid vias at 78 nm cut pitch),+72.7,0,+14.2 (FF),0,0,144510 (die),0e143b5
-ts03,2026-12-25,auklet_wdec,sign-off decks on tr05 (lvs pass),+72.7,0,+14.2 (FF),0,see README,144510 (die),0e143b5
+ts03,2026-12-25,auklet_wdec,sign-off decks on tr05 (drc and lvs pass),+72.7,0,+14.2 (FF),0,0,144510 (die),0e143b5
 ps04,2026-12-25,wdec_partition,whole sign-off on pr06 (SIGNOFF PASS: 28 passed),+18.3,0,+9.9,0,0,10705,6ff4dd0
