@@ -104,9 +104,11 @@ report_clock_latency
 hook post_cts_repair
 repair_design
 repair_test_trees
+macro_margins 1
 repair_timing -setup -hold -hold_margin 5
 detailed_placement
 check_placement
+macro_margins 0
 
 estimate_parasitics -placement
 report_design_area

@@ -36,9 +36,11 @@ hook eco
 global_route -start_incremental
 repair_design
 repair_test_trees
+macro_margins 1
 repair_timing -setup -hold -hold_margin 5
 detailed_placement
 check_placement
+macro_margins 0
 global_route -end_incremental
 
 hook detail_route

@@ -9,6 +9,7 @@ set stage [file rootname $::env(FLOW_OUT)]
 # Each round routes every net afresh, because repair on an incremental route saw the new
 # and resized cells' nets by placement alone and missed again once they were routed.
 hook global_route
+macro_margins 1
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
     global_route -congestion_report_file $stage.congestion.rpt -congestion_iterations 100
@@ -26,6 +27,8 @@ repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -congestion_report_file $stage.congestion.rpt -congestion_iterations 100
 check_placement
+
+macro_margins 0
 
 # judged here, before the detailed route is paid for
 estimate_parasitics -global_routing
