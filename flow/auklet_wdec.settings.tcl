@@ -23,13 +23,19 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
 # power grid
+# M7 and M9 straps run in VDD and VSS pairs, one pair over the partitions' centre line,
+# and M8 at a tenth of the partition pitch; the bumps stand on the M9 pairs
 set rail_width 0.018
 set strap_m7_width 0.544
-set strap_m7_pitch 21.600
+set strap_m7_pitch 5.400
+set strap_m7_spacing 0.156
 set strap_m8_width 1.600
-set strap_m8_pitch 43.200
-set strap_m9_width 1.600
-set strap_m9_pitch 43.200
+set strap_m8_per_partition 10
+set strap_m9_width 2.000
+set strap_m9_pitch 10.800
+set strap_m9_spacing 1.000
+set bump_pitch 43.200
+set bump_pad 16.000
 
 # placement
 set place_density 0.55

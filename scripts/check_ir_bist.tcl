@@ -241,7 +241,7 @@ foreach net_name {VDD VSS} {
     if {$level eq $top} {
         set points [dict get $sources $net_name]
         set placed [feed_at_bumps $net $points]
-        set feed "$placed of [expr {[llength $points] / 4}] bumps"
+        set feed "$placed of [expr {[llength $points] / 4}] feed points"
         if {$placed * 4 != [llength $points]} {
             puts "FAIL drop/$net_name/$level: only $feed lie on a $net_name wire"
             incr failed
