@@ -440,12 +440,14 @@ In ``shift`` the north edge's 2 ns budget gains 300 ps for the wire from the
 north edge along the west strip to the farthest partition.
 
 The paths into and out of the macros must keep 90 ps in ``func``. Placement
-and repair aim at that margin directly: during those steps the macros' clock
-pins are taken 90 ps late, and paths into them get 180 ps more setup
-uncertainty. At placement with ideal clocks the macro to register paths keep
-143 ps and the register to macro paths 143 ps, so the clock tree is to clock
-the macros at the mean arrival of the lane registers, with no lead. Any lead
-or lag of the macros' clock under 50 ps keeps both above 90 ps.
+and repair aim at that margin directly. Before the clock tree, the macros'
+clock pins are taken 90 ps late and paths into them get 180 ps more setup
+uncertainty. After it, a pin latency would replace the propagated arrival, so
+the repairs of the tree, global route and ECO steps give paths into the
+macros 90 ps more setup uncertainty and derate the macros' read by 90 ps. At
+placement with ideal clocks the macro to register paths keep 143 ps and the
+register to macro paths 143 ps, so the clock tree clocks the macros at the
+mean arrival of the lane registers, with no lead.
 
 Floorplan
 ---------
@@ -468,6 +470,30 @@ ports sit around mid-height and the trunks run north and south. The east
 ports of each partition lie beside it in bit order, and the scan, test and
 reset ports on the north edge above the west strip. No row is left in the
 channels between partitions.
+
+Power grid
+~~~~~~~~~~
+
+The partition has M1 and M2 rails, M5 and M6 straps, and its M6 straps are
+its supply pins, which run the partition's full width every 5.4 um for each
+rail. The top adds M7, M8 and M9 and is fed from a bump array on M9.
+
+==========  =============================  =========  ================================================
+Layer       Straps                         Pitch      Placement
+==========  =============================  =========  ================================================
+M7          0.544 um, VDD and VSS pair     5.4 um     one pair on the partitions' centre line
+M8          1.6 um                         5.28 um    a tenth of the partition pitch, a VDD strap on
+                                                      partition 0's lowest VDD pin
+M9          2.0 um, VDD and VSS pair       10.8 um    one pair on the partitions' centre line
+bumps       16 um pads                     43.2 um    each rail's own lattice on its M9 straps, VSS
+                                                      rows half a pitch above VDD rows
+==========  =============================  =========  ================================================
+
+The eight partitions draw 352 of the top's 369 mW. The drop analysis takes
+each partition's current at the centre of its supply pins, so the straps that
+carry it up stand on that line. Because the M8 pitch divides the partition
+pitch, every partition sees its M8 straps at the same place over its pins.
+The 2% that the top may take of the 3% budget leaves the partition 1%.
 
 Floorplan derivation
 ~~~~~~~~~~~~~~~~~~~~

@@ -12,4 +12,9 @@ read_def $::env(FLOW_DEF)
 # about 2,000 pixels along the longer side
 set die [[ord::get_db_block] getDieArea]
 set longer [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-save_image -resolution [expr {$longer / 2000.0}] $::env(FLOW_IMAGE)
+# the top's M8 and M9 supply mesh would hide everything under it
+set options {}
+if {$::env(FLOW_LEVEL) eq "auklet_wdec"} {
+    set options [list -display_option {Layers/M8 false} -display_option {Layers/M9 false}]
+}
+save_image -resolution [expr {$longer / 2000.0}] {*}$options $::env(FLOW_IMAGE)

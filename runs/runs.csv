@@ -32,3 +32,6 @@ ps03,2026-12-25,wdec_partition,sign-off on pr06 with --record (FAIL: only the st
 tr05,2026-12-25,auklet_wdec,final (make; M2-M7 grid vias at 78 nm cut pitch),+72.7,0,+14.2 (FF),0,0,144510 (die),0e143b5
 ts03,2026-12-25,auklet_wdec,sign-off decks on tr05 (drc and lvs pass),+72.7,0,+14.2 (FF),0,0,144510 (die),0e143b5
 ps04,2026-12-25,wdec_partition,whole sign-off on pr06 (SIGNOFF PASS: 28 passed),+18.3,0,+9.9,0,0,10705,6ff4dd0
+pr07,2026-12-25,wdec_partition,final (make; macro margin held after the tree),+18.9,0,+10.3 (FF),0,0,10716,6531dcc
+tr06,2026-12-25,auklet_wdec,final (make; grid pairs on the centre line; on pr07's views),+24.0,0,+10.8 (FF),0,0,144510 (die),939c1cb
+ps05,2026-12-25,wdec_partition,whole sign-off on pr07 (SIGNOFF PASS: 27 passed),+23.9,0,+9.7,0,0,10716,6531dcc
