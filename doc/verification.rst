@@ -88,7 +88,8 @@ Run                         Case            Stimulus and checks beyond the commo
 ``+test=workload``          workload        every east output ready; throughput figure of at least 2.5; no
                                             decode bubble at a block boundary
 ``+test=latency``           latency         west-to-east figure on the block whose table was built before
-                                            its payload came
+                                            its payload came; the same blocks on each partition in turn, whose
+                                            east beats must come at the same cycles on every partition
 ``+test=table``             table           table-ready figure on the first block
 ``+test=bist``              bist            BIST figure; the result packet names no failing macro; a
                                             second run started directly behind a header of N = 0
@@ -97,7 +98,8 @@ Run                         Case            Stimulus and checks beyond the commo
 ``+test=unbalanced``        unbalanced      one block of N = 8192 with 1-bit codes in chunk 0 and 3-bit
                                             codes in chunk 1
 ``+test=errors``            errors          every error of :doc:`interface` once, each followed by a read
-                                            status; each block of N = 0 is followed by two more blocks
+                                            status; each block of N = 0 is followed by two more blocks; then
+                                            each partition error on all eight partitions at once
 ``+test=config``            config          configuration packets at every header position
 ``+test=reset``             short, config   random inputs before any reset, then a reset; a reset halfway
                                             through short and halfway through config, in mid-traffic with
@@ -113,6 +115,19 @@ Run                         Case            Stimulus and checks beyond the commo
 In ``backpressure`` the headers of a held partition keep arriving until its
 slot is full, and the whole input then stops behind them (head-of-line, see
 :doc:`interface`).
+
+The ``latency`` case opens with a barrier, so that the header tokens sent
+after reset have arrived, and then sends three blocks to destination 0 alone,
+then the same blocks to destination 1, and so on up to destination 7, with a
+barrier after each block. The third block (N = 2,048) draws every symbol at
+the rate of its code length, so half of its codes are 1 bit long. The
+partitions are one design, and each is the same number of stations away from
+the west port (:doc:`spec`, Trunks). Every partition must therefore give its
+east beats at the same cycles, counted from its own first west beat, as
+partition 0 does. The check fails at the first beat that differs. It catches
+changes that move a beat in one instance without changing its data, such as a
+context that takes fewer symbols a read or a word that is no longer taken
+ahead of its grant.
 
 Cases from the design review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,6 +150,8 @@ BIST                                                                            
 BIST start directly behind a header of N = 0                   ``bist``                             BIST time check (the run waits for the table build)
 east back-pressure held long while headers arrive              ``backpressure``                     east beats, held-beat check, watchdog
 each error of :doc:`interface`                                 ``errors``                           read status answer after each segment, east beats
+code, offsets, overrun and length errors on every partition    ``errors``                           read status answer with the flag of all eight partitions
+the same blocks on every partition in turn                     ``latency``                          east beat cycles equal on every partition
 configuration packets at every header position                 ``config``, ``random``               status beats in order
 N = 0 blocks next to a header with ``last``                    ``short`` (destinations 0, 1, 3)     beat counts, status and east beats
 =============================================================  ===================================  ==========================================================
@@ -208,51 +225,64 @@ with an RTL change. The BIST port and time checks, the rate goal of
 ``workload`` and the cases of N = 0 were added for that reason: they catch a
 BIST run that starts while a table is still being built, a March C- that is
 cut short and a lane that takes fewer symbols a read, none of which changes a
-beat. The survivors of the latest draws and their causes:
+beat. For the same reason ``latency`` compares the beat timing of the eight
+partitions, and ``errors`` raises each partition error on every partition.
+The first catches a context of partition 2 that takes fewer symbols a read,
+a router of partition 2 that no longer offers a word ahead of its grant and,
+at the partition level, a lane clock gate that is always on, which makes
+partition 0 a cycle faster than the others. The second catches the overrun
+event of partition 2 stuck at 0, which the single-destination segments never
+raised.
+
+The survivors of the draws in Results, and their causes:
 
 =========  ====================================================================  ==============================================================
 Level      Survivor                                                              Cause
 =========  ====================================================================  ==============================================================
-partition  ``wdec_clock_gate``: ``test_mode`` inverted at a gate's SE pin        the lane clock also runs while the lane is idle, which
-                                                                                 changes power but no output
+partition  ``wdec_part_input``: ``payload_pop[0]`` stuck at 0 in the compare     only a removal of three beats would differ, and the router
+           for a two-beat removal                                                frees at most two
 partition  ``wdec_table_builder``: ``hold`` stuck at 0                           the top starts a run only when every builder is idle and
                                                                                  sends no header during it, so the hold never acts
-partition  ``wdec_context``: bit 15 of ``symbols_left`` stuck at 0               a chunk holds at most 8,192 symbols, so bit 15 is never the
-                                                                                 only bit set
+partition  ``wdec_context``: ``~grant_last`` inverted in ``granted_early``       not analysed further
 partition  ``wdec_context``: three mutants of ``~half`` in ``pair_single``       the early report of an odd chunk's last pair is lost and the
            (control)                                                             report comes a cycle later, for a round that the chunk no
                                                                                  longer needs
 partition  ``wdec_context``: ``active & ~word_here`` stuck at 1 in               not analysed further
            ``finished`` (control)
-top        ``wdec_part_input``: reset value of ``pending``                       overwritten in the first cycle after reset, while the
-                                                                                 payload buffer is still empty
-top        ``wdec_west_in``: reset value of an entry's data                      the data of an empty entry is never used
-top        ``wdec_context``: bit 4 of ``held_taken`` stuck at 0                  feeds only the report branch at ``wdec_context.v`` line 433,
+partition  ``wdec_header``: ``parity`` stuck at 1 in the write of                not analysed further
+           ``block_symbols`` (control)
+top        ``wdec_part_input``: reset value of ``pending``                       not observable: the same reset clears the payload buffer and
+                                                                                 the input register, so the value only selects between
+                                                                                 entries that all hold 0, and it is overwritten in the first
+                                                                                 cycle after reset, before a beat can arrive
+top        ``wdec_west_in``: reset value of an entry's data                      not observable: an entry is read only while it holds a beat,
+                                                                                 and the beat's transfer writes the entry
+top        ``wdec_context``: bit 4 of ``held_taken`` stuck at 0                  feeds only the report branch at ``wdec_context.v`` line 459,
                                                                                  which no run reaches (see below)
-top        ``wdec_context``: reset value of a pair queue entry                   every entry is written before it is read
 top        ``wdec_bist_seq``: end of the flush count stuck at 0 (control)        the result register keeps its reset value of 0, which a run
                                                                                  on fault-free macros also gives
-top        four more in ``wdec_context`` and ``wdec_table_builder`` (control)    not analysed further
+top        three more in ``wdec_context`` and ``wdec_table_builder`` (control)   not analysed further
 =========  ====================================================================  ==============================================================
 
-Two branches are not reached by any run: the report branch of
-``wdec_context.v`` line 433 (a finished pair reported without the early
-report) and the two-beat removal of ``wdec_part_input.v`` line 85, which
-:doc:`spec` excludes (the router frees at most one beat a cycle). Both are
-left counted.
+One branch is not reached by any run: the report branch of ``wdec_context.v``
+line 459, a finished pair reported without the early report. It appears to be
+unreachable. Until the last round of its block is granted, a context that
+has not reported holds no bits of finished pairs, and a pair that it completes while it waits is
+reported early by the decode that completes it. The branch is left counted.
 
 Results
 -------
 
-The latest results, from ``signoff run`` with ``--only
-lock,design,bench,coverage,mutants`` on each level's configuration, with the
-RTL of the partition under rework:
+The latest results come from ``signoff run signoff/auklet_wdec.toml`` and
+``signoff run signoff/wdec_partition.toml``, each with ``--only
+lock,design,bench,coverage,mutants`` and the default draw of mutants:
 
 ====================  ======  ==========================================================================
 Run                   Result  Figure or failure
 ====================  ======  ==========================================================================
-``workload``          pass    ``weights_per_lane_cycle`` 2.519, no decode bubble
-``latency``           pass    ``west_east_cycles`` 14
+``workload``          pass    ``weights_per_lane_cycle`` 2.599, no decode bubble
+``latency``           pass    ``west_east_cycles`` 14, the 160 east beats at the same cycles on every
+                              partition
 ``table``             pass    ``table_ready_cycles`` 272, an estimate (see Figures)
 ``bist``              pass    ``bist_cycles`` 2602
 ``bist_refused``      pass
@@ -268,11 +298,15 @@ Run                   Result  Figure or failure
 ======================  ======================  ======================  ====
 Measure                 ``wdec_partition``      ``auklet_wdec``         Bar
 ======================  ======================  ======================  ====
-lines                   98.97% (673 of 680)     99.35% (1061 of 1068)   90%
-branches                99.28% (275 of 277)     99.55% (443 of 445)     90%
-mutants, all            27 of 30                26 of 30                26
-mutants, control logic  16 of 20                15 of 20                14
+lines                   99.31% (722 of 727)     99.55% (1117 of 1122)   90%
+branches                99.68% (315 of 316)     99.79% (486 of 487)     90%
+mutants, all            27 of 30                27 of 30                26
+mutants, control logic  15 of 20                16 of 20                14
 ======================  ======================  ======================  ====
 
-The twelve runs together take about 2.2 seconds of simulation once the bench
+With the earlier ``latency`` and ``errors`` cases the same draws caught 26 of
+30 in the partition (15 of 20 control) and 24 of 30 at the top (15 of 20
+control).
+
+The twelve runs together take about 3 seconds of simulation once the bench
 is built. Gate-level runs have not been made yet.

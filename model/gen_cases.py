@@ -1,4 +1,5 @@
 import argparse
+import dataclasses
 import math
 import random
 import sys
@@ -273,23 +274,45 @@ def case_latency():
         symbols = [rng.choice(long_symbols) for _ in range(16)]
         symbols += [rng.choice(usable) for _ in range(240)]
         blocks.append(make_block(rng, symbols, channel, lengths))
-    first, second = blocks
-    first.last = second.last = True
-    items = single(0, [("header", first.header_beats()), ("payload", first.payload_beats())])
-    items.append(wm.barrier())
-    items += single(0, [("header", second.header_beats())])
-    items.append(wm.barrier(400))
-    items += single(0, [("payload", second.payload_beats())])
-    items.append(wm.barrier())
+
+    # a long block at the code's own rates, half of it 1-bit codes, so that reads of four
+    # symbols and words taken ahead of their grant are frequent
+    rates = [2.0 ** -n if n else 0.0 for n in lengths]
+    symbols = rng.choices(range(16), weights=rates, k=2048)
+    blocks.append(make_block(rng, symbols, 16, lengths))
+
+    # the same blocks go to each destination in turn, after a barrier so that no partition
+    # starts while the header tokens of reset are still on their way
+    items = [wm.barrier()]
+    good = {}
+    for dest in range(8):
+        first, second, third = [dataclasses.replace(block, channel=block.channel + dest) for block in blocks]
+        first.last = second.last = third.last = True
+        items += single(dest, [("header", first.header_beats()), ("payload", first.payload_beats())])
+        items.append(wm.barrier())
+        items += single(dest, [("header", second.header_beats())])
+        items.append(wm.barrier(400))
+        items += single(dest, [("payload", second.payload_beats())])
+        items.append(wm.barrier())
+        items += single(dest, [("header", third.header_beats()), ("payload", third.payload_beats())])
+        items.append(wm.barrier())
+        good[dest] = [first, second, third]
     write_case("latency", items, """
-West-to-east latency with the table resident, on partition 0. Every chunk of
-block 1 opens with two 8-bit codes (pairs 0 to 7 use only 8-bit codes), so
-each context needs two table reads for its first pair. Block 0 runs first;
-header 1 is followed by a barrier with a wait of 400 cycles, so its table is
-built before the first payload beat of block 1 is sent. Latency is counted
-from that payload beat to the first east beat of block 1 and must be at most
-17 cycles.
-""", {0: blocks})
+West-to-east latency with the table resident, and the same blocks on every
+partition. Every chunk of block 1 opens with two 8-bit codes (pairs 0 to 7 use
+only 8-bit codes), so each context needs two table reads for its first pair.
+Block 0 runs first; header 1 is followed by a barrier with a wait of 400
+cycles, so its table is built before the first payload beat of block 1 is
+sent. Latency is counted from that payload beat to the first east beat of
+block 1 and must be at most 17 cycles. Block 2 (N = 2048) has every symbol at
+the rate of its code length, half of them 1-bit codes.
+
+The three blocks are sent to destination 0, then to destination 1 and so on,
+each destination alone and after a barrier, with channels 0, 8 and 16 plus
+the destination. Every partition therefore gets the same input at the same
+cycles from its first west beat on, and must give its east beats at the same
+cycles too.
+""", good)
 
 
 def case_table():
@@ -517,26 +540,86 @@ def error_segments(rng):
     yield "N = 0 and L = 0 (no error)", dest, wm.destination_packets(blocks), blocks
 
 
+def partition_error_segments(rng):
+    # every partition error on all eight destinations at once, so that each partition's own
+    # flags reach the answer
+    def good(dest):
+        return make_block(rng, laplacian_symbols(rng, rng.randint(64, 256)), 8 * rng.randint(1, 20) + dest)
+
+    def every(make):
+        streams = {}
+        for dest in range(8):
+            blocks = [make(dest), good(dest)]
+            streams[dest] = (wm.destination_packets(blocks), blocks)
+        return streams
+
+    def long_length(dest):
+        symbols = [s for s in laplacian_symbols(rng, 300) if s != 8][:256]
+        lengths = wm.code_lengths(frequencies(symbols))
+        lengths[8] = 9 + dest % 7
+        return make_block(rng, symbols, 8 + dest, lengths)
+
+    def bad_offsets(dest):
+        bad = make_block(rng, laplacian_symbols(rng, 256), 8 * rng.randint(1, 20) + dest)
+        if dest % 3 == 0:
+            bad.offsets[dest % 7], bad.offsets[dest % 7 + 1] = bad.offsets[dest % 7 + 1], bad.offsets[dest % 7]
+        elif dest % 3 == 1:
+            bad.offsets[0] = 1
+        else:
+            bad.offsets[7] = bad.words + 1
+        bad.note = "error"
+        return bad
+
+    def short_chunk(dest):
+        # chunk number dest loses its last word, so every context number overruns once
+        symbols = laplacian_symbols(rng, 256)
+        lengths = wm.code_lengths(frequencies(symbols))
+        words = chunk_contents(symbols, lengths)
+        words[dest] = words[dest][:-1]
+        return custom_block(rng, symbols, lengths, 8 + dest, words, "error")
+
+    def spare_words(dest):
+        symbols = laplacian_symbols(rng, 256)
+        lengths = wm.code_lengths(frequencies(symbols))
+        words = chunk_contents(symbols, lengths)
+        words[7 - dest] = words[7 - dest] + [rng.getrandbits(32) for _ in range(3)]
+        return custom_block(rng, symbols, lengths, 8 + dest, words, "error")
+
+    yield "code lengths of 9 to 15", wm.FLAG_CODE, every(long_length)
+    yield "bad offsets", wm.FLAG_OFFSETS, every(bad_offsets)
+    yield "chunk reads past its words", wm.FLAG_OVERRUN, every(short_chunk)
+    yield "payload words left at the end of a block", wm.FLAG_LENGTH, every(spare_words)
+
+
 def case_errors():
     rng = random.Random(1006)
+    segments = []
+    for title, dest, packets, blocks in error_segments(rng):
+        segments.append((f"{title}, destination {dest}", {dest: (packets, blocks)}))
+    every_flags = []
+    for title, flag, streams in partition_error_segments(rng):
+        segments.append((f"{title}, every destination", streams))
+        every_flags.append(sum(wm.partition_flag(p, flag) for p in range(8)))
+
     items = []
     good = {dest: [] for dest in range(8)}
     titles = []
-    tag = 0
-    for title, dest, packets, blocks in error_segments(rng):
-        items += single(dest, packets)
+    for tag, (title, streams) in enumerate(segments):
+        items += wm.interleave({dest: packets for dest, (packets, _) in streams.items()})
         items.append(wm.barrier(400))
         items.append((0, 0, wm.config_beat(wm.OP_READ_STATUS, tag)))
         items.append(wm.barrier())
-        good[dest] += blocks
-        titles.append(f"  tag {tag:02x}: {title}, destination {dest}")
-        tag += 1
+        for dest, (_, blocks) in streams.items():
+            good[dest] += blocks
+        titles.append(f"  tag {tag:02x}: {title}")
     info = ["", "segments"] + titles
     decoder, _ = write_case("errors", items, """
 Every error of the interface once, each on its own destination segment and
-followed by a good block. Each segment ends with a barrier (wait 400), a read
-status packet on destination 0 and another barrier, so each answer holds
-exactly the flags of its segment.
+followed by a good block. Then each partition error (code, offsets, overrun
+and length) on all eight destinations at once, so that every partition's own
+flags are seen. Each segment ends with a barrier (wait 400), a read status
+packet on destination 0 and another barrier, so each answer holds exactly the
+flags of its segment.
 """, good, info)
     expected_flags = {
         0: 1 << wm.FLAG_CHANNEL,
@@ -553,6 +636,9 @@ exactly the flags of its segment.
         11: wm.partition_flag(2, wm.FLAG_LENGTH),
         12: wm.partition_flag(3, wm.FLAG_LENGTH),
     }
+    first_every = len(segments) - len(every_flags)
+    for index, flags in enumerate(every_flags):
+        expected_flags[first_every + index] = flags
     for index in range(len(decoder.status) // 2):
         flags = decoder.status[2 * index + 1]
         wanted = expected_flags.get(index, 0)

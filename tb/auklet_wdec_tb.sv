@@ -108,6 +108,7 @@ module auklet_wdec_tb;
   int beats_declared [PARTS];
   int beats_due [PARTS];
   int weights_declared [PARTS];
+  int first_west_cycle [PARTS];
 
   int block_words [PARTS*MAX_BLOCKS];
   int block_beats [PARTS*MAX_BLOCKS];
@@ -229,6 +230,7 @@ module auklet_wdec_tb;
       beats_declared[p] = 0;
       beats_due[p] = 0;
       weights_declared[p] = 0;
+      first_west_cycle[p] = -1;
       east_count[p] = 0;
       east_block[p] = 0;
       east_held_data[p] = '0;
@@ -276,6 +278,8 @@ module auklet_wdec_tb;
     int weights;
 
     base = dest * MAX_BLOCKS;
+    if (first_west_cycle[dest] < 0)
+      first_west_cycle[dest] = cycle_count;
     if (header_second[dest]) begin
       header_second[dest] = 1'b0;
       block_count[dest] = block_count[dest] + 1;
@@ -713,6 +717,29 @@ module auklet_wdec_tb;
     $display("FIGURE west_east_cycles %0d", worst);
   endtask
 
+  // the partitions are one design at the same distance from the west port, so the same input
+  // from the same cycle on must give the same east beats at the same cycles
+  task automatic check_alike();
+    int expected;
+    int received;
+
+    for (int p = 0; p < PARTS; p++)
+      if (east_total[p] == 0 || first_west_cycle[p] < 0)
+        fail($sformatf("partition %0d has no beats to compare in the latency case", p));
+    for (int p = 1; p < PARTS; p++) begin
+      if (east_total[p] != east_total[0])
+        fail($sformatf("partition %0d has %0d east beats, partition 0 has %0d", p, east_total[p], east_total[0]));
+      for (int i = 0; i < east_total[p]; i++) begin
+        expected = beat_cycle[i] - first_west_cycle[0];
+        received = beat_cycle[p * MAX_EAST + i] - first_west_cycle[p];
+        if (received != expected)
+          fail($sformatf("east %0d beat %0d came %0d cycles after the partition's first west beat, %0d on partition 0",
+                         p, i, received, expected));
+      end
+    end
+    $display("partitions 0 to 7 gave their %0d east beats at the same cycles", east_total[0]);
+  endtask
+
   task automatic report_table();
     int index;
     int measured;
@@ -845,6 +872,7 @@ module auklet_wdec_tb;
       "latency": begin
         run_case("latency");
         report_latency();
+        check_alike();
       end
       "table": begin
         run_case("table");
