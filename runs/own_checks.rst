@@ -5,6 +5,38 @@ These are the checks that ``make signoff`` runs after the sign-off command on
 each level. Each check prints one ``pass`` or ``FAIL`` line an item and fails
 when an input is missing or a report cannot be read.
 
+Layout of the sign-off runs ps05 and ts04
+-----------------------------------------
+
+Inputs: the partition of pr07 and the top of tr06 (``final.def``, ``final.v``
+and ``final.spef`` of each level), the build that passed ps05 and ts04. The
+drop checks take the bump array of ``signoff/auklet_wdec.bumps.toml``.
+
+=============================  =====================================  ===============  ======
+Check                          Figure                                 Target           Result
+=============================  =====================================  ===============  ======
+flat setup, func and bist, SS  +23.8 ps                               0 ps             pass
+flat setup, shift, SS          +1953.6 ps                             0 ps             pass
+flat setup, FF                 +231.0 ps                              0 ps             pass
+flat hold, SS                  +24.9 ps                               0 ps             pass
+flat hold, FF                  +9.7 ps                                0 ps             pass
+macro to register, func, SS    +115.1 ps                              90 ps            pass
+register to macro, func, SS    +90.6 ps                               90 ps            pass
+SLVT share, whole design       13.5% (partition 14.4%, top 0.3%)      25%              pass
+floorplan and scan, both       20 items in the partition (65.2%       utilization     pass
+levels                         utilization), 30 at the top            64 +/- 3%
+IR drop in BIST, partition     VDD 0.495%, VSS 0.815%                 1%               pass
+IR drop in BIST, top           VDD 0.578%, VSS 0.622%                 2%               pass
+scan shift                     5 chains in the partition, 48 at the   flush            pass
+                               top, 3,133 cycles at 5 ns
+reset X check                  RTL and netlist of both levels         no X             pass
+=============================  =====================================  ===============  ======
+
+The five planted faults below were run again on this build
+(``make check-own-faults``), and each was caught: the slow macro path at
+-480.8 ps (flat) and -494.2 ps (macro check), the SLVT budget at 13.5%
+against 5%, the SLVT swap at 84.6%, and the tenfold macro power at 2.455%.
+
 First routed layout of both levels
 ----------------------------------
 

@@ -1,4 +1,22 @@
 name,figure,value
+auklet_wdec,bench_bist_cycles,2602
+auklet_wdec,bench_cycles,2144
+auklet_wdec,bench_table_ready_cycles,272
+auklet_wdec,bench_weights_per_lane_cycle,2.599
+auklet_wdec,bench_west_east_cycles,14
+auklet_wdec,cell_area_um2,4924.64
+auklet_wdec,core_area_um2,142862
+auklet_wdec,die_area_um2,144509
+auklet_wdec,excepted_endpoints,200
+auklet_wdec,exceptions,8
+auklet_wdec,hold_slack_ns,0.010706
+auklet_wdec,max_delays_ns,0.909
+auklet_wdec,period_ns,0.909
+auklet_wdec,power_mw,369.652
+auklet_wdec,setup_slack_ns,0.023202
+auklet_wdec,synth_cells,26300
+auklet_wdec,timed_endpoints,53798
+auklet_wdec,wire_length_um,337681
 wdec_partition,bench_bist_cycles,2602
 wdec_partition,bench_cycles,2144
 wdec_partition,bench_table_ready_cycles,272
