@@ -31,14 +31,15 @@ by 1.10 in the constraints).
 ====================================  ==============  ==============
 Figure                                pr06            pr07
 ====================================  ==============  ==============
-macro to register, func, SS           +37.4 ps        +115.1 ps
-register to macro, func, SS           +19.1 ps        +90.6 ps
+macro to register, func, SS           +37.4 ps        +119.0 ps
+register to macro, func, SS           +19.1 ps        +99.4 ps
 worst setup after the ECO, func       +8.1 ps         +18.9 ps
 worst hold after the ECO, FF          +10.1 ps        +10.3 ps
 design area                           10,705 um2      10,716 um2
 router markers                        0               0
 ====================================  ==============  ==============
 
-The register to macro figure is 0.6 ps over the bar, on the flow's own
-extraction, so it has no room for a difference in sign-off's extraction. The
-design area grew by 11 um2.
+The macro figures are taken on the netlist and SS parasitics of each
+partition's sign-off run (ps04, ps05). On the flow's own extraction pr07
+gives +115.1 ps and +90.6 ps, so the register to macro paths keep only
+0.6 ps over the bar there. The design area grew by 11 um2.

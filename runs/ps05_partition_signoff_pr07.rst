@@ -57,10 +57,10 @@ worst hold, FF                     +9.9 ps          +9.7 ps
 power, workload                    44.04 mW         44.13 mW
 static drop                        0.74%            0.77%
 cell area                          7,824 um2        7,835 um2
-macro to register (own check)      +37.4 ps         +115.1 ps
-register to macro (own check)      +19.1 ps         +90.6 ps
+macro to register (own check)      +37.4 ps         +119.0 ps
+register to macro (own check)      +19.1 ps         +99.4 ps
 =================================  ===============  ===============
 
 The bench that this run used is the one of commit f96dcf3. The macro path
-figures are the project's own check on the flow's extraction, which the
-command does not judge.
+figures are the project's own check on this run's netlist and SS
+parasitics, which the command does not judge.

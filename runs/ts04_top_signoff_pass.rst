@@ -64,6 +64,6 @@ DRC and LVS                        fail, fail          pass, pass
 The DRC check ran its deck on 301 of the die's 1,505 windows, as the command
 draws them, and left 16 rules that stock blocks also break unjudged. The
 project's own checks on the same build pass: flat timing (+23.8 ps setup at
-SS, +9.7 ps hold at FF), macro paths (+115.1 and +90.6 ps), SLVT share
+SS, +9.7 ps hold at FF), macro paths (+119.0 and +99.4 ps on ps05's extraction), SLVT share
 (13.5%), BIST drop (0.58% and 0.62% at the top, 0.50% and 0.82% in the
 partition), scan shift through all 53 chains, and the reset X check.
