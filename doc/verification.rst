@@ -10,8 +10,13 @@ model wrote for that case. It is written from :doc:`interface` and
 
 The bench is plain SystemVerilog without classes, DPI or file output. The
 sign-off command builds it with Verilator (``--binary --timing``) and runs it
-from the project root, once for each run below. The same source also runs in
-a four-state simulator and on gate netlists.
+from the project root, once for each run below, on the RTL and on the gate
+netlists. In the four-state simulator, started from an all-X state with the
+kit's memory model and a plain latch model of the clock gate, the first case
+was seen to fail its reset check (``east_valid`` unknown at the sixth edge of
+the reset). The cause has not been analysed. The reset X check of
+``scripts/x_check.py``, which runs both levels in four states with the kit's
+cell models, finds every control output known by the fifth edge.
 
 Stimulus and checking
 ---------------------
