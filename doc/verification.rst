@@ -11,12 +11,15 @@ model wrote for that case. It is written from :doc:`interface` and
 The bench is plain SystemVerilog without classes, DPI or file output. The
 sign-off command builds it with Verilator (``--binary --timing``) and runs it
 from the project root, once for each run below, on the RTL and on the gate
-netlists. In the four-state simulator, started from an all-X state with the
-kit's memory model and a plain latch model of the clock gate, the first case
-was seen to fail its reset check (``east_valid`` unknown at the sixth edge of
-the reset). The cause has not been analysed. The reset X check of
-``scripts/x_check.py``, which runs both levels in four states with the kit's
-cell models, finds every control output known by the fifth edge.
+netlists. A run of ``table`` in the four-state simulator, with the kit's cell
+and memory models, hangs: the partition passes reset and builds the table,
+but the first context's fill and symbol counts are unknown once it loads the
+block, and no east beat follows. Whether an unknown value really reaches the
+context or the simulator mishandles a construct of the RTL has not been
+found. With a reduced set of
+models the same run failed its reset check instead. The reset X check of
+``scripts/x_check.py`` finds every control output of both levels known by the
+fifth edge of the reset.
 
 Stimulus and checking
 ---------------------
