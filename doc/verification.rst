@@ -11,15 +11,13 @@ model wrote for that case. It is written from :doc:`interface` and
 The bench is plain SystemVerilog without classes, DPI or file output. The
 sign-off command builds it with Verilator (``--binary --timing``) and runs it
 from the project root, once for each run below, on the RTL and on the gate
-netlists. A run of ``table`` in the four-state simulator, with the kit's cell
-and memory models, hangs: the partition passes reset and builds the table,
-but the first context's fill and symbol counts are unknown once it loads the
-block, and no east beat follows. Whether an unknown value really reaches the
-context or the simulator mishandles a construct of the RTL has not been
-found. With a reduced set of
-models the same run failed its reset check instead. The reset X check of
-``scripts/x_check.py`` finds every control output of both levels known by the
-fifth edge of the reset.
+netlists. The bench is not run in the four-state simulator, because the
+kit's Verilog model of the table macro writes the OR of the new and the old
+word. From an unknown start every written word stays unknown there, so the
+first table read of ``table`` returns X and the run hangs with the context's
+counts unknown. Only the reset X check of ``scripts/x_check.py`` runs in four
+states, and finds every control output of both levels known by the fifth
+edge of the reset.
 
 Stimulus and checking
 ---------------------
