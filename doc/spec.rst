@@ -237,7 +237,9 @@ eight stages, two a symbol: the codes that match the shifted window, then the
 shortest of them, since an over-subscribed code can match twice. Entry w is
 written through one register station to address w of the shadow macro of
 every lane at once. The table is ready at most 272 cycles after the cycle in
-which the header's first beat is on ``in_data``.
+which the header's first beat is on ``in_data``. With the block's payload
+waiting and its lanes idle, the first east beat of the block leaves 7 cycles
+after the table-ready flag is set (the decode latency).
 
 Context
 ~~~~~~~

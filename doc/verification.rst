@@ -197,11 +197,8 @@ Figure                       Measured as                                        
 ===========================  ==========================================================================  ============
 
 The header latency is the trunk path of :doc:`spec` (header, first beat to
-first header beat). :doc:`spec` does not yet give the partition's decode
-latency with the table resident and payload waiting, so the decode latency of
-7 cycles is a placeholder that counts the partition stages from the bit buffer
-to the east register. ``table_ready_cycles`` is therefore an estimate until
-that figure is stated and replaces the placeholder in the testbench.
+first header beat), and the decode latency is the partition's, from the
+table-ready flag to the first east beat (:doc:`spec`, Canonical table).
 
 The decode bubble check of ``workload`` takes every block whose east beats
 span 300 cycles or more and that is followed by another block on the same
@@ -289,7 +286,7 @@ Run                   Result  Figure or failure
 ``workload``          pass    ``weights_per_lane_cycle`` 2.599, no decode bubble
 ``latency``           pass    ``west_east_cycles`` 14, the 160 east beats at the same cycles on every
                               partition
-``table``             pass    ``table_ready_cycles`` 272, an estimate (see Figures)
+``table``             pass    ``table_ready_cycles`` 272
 ``bist``              pass    ``bist_cycles`` 2602
 ``bist_refused``      pass
 ``short``             pass

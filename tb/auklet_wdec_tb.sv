@@ -13,9 +13,8 @@ module auklet_wdec_tb;
   localparam int RESET_CLEAR_CYCLES = 6;
   localparam int READY_AFTER_RESET = 8;
 
-  // the header latency is the trunk path of the specification (header, first
-  // beat to first header beat). no decode latency is stated there yet, so 7
-  // counts the partition stages from bit buffer to east register.
+  // header latency: the trunk path of the specification (header, first beat to
+  // first header beat); decode latency: table-ready flag to first east beat
   localparam int HEADER_LATENCY = 5;
   localparam int DECODE_LATENCY = 7;
 
