@@ -494,7 +494,8 @@ bumps       16 um pads                     43.2 um    each rail's own lattice on
 The eight partitions draw 352 of the top's 369 mW. The drop analysis takes
 each partition's current at the centre of its supply pins, so the straps that
 carry it up stand on that line. Because the M8 pitch divides the partition
-pitch, every partition sees its M8 straps at the same place over its pins.
+pitch (52.8 um between partitions 0 and 1), every partition sees its M8
+straps at the same place over its pins, to within 0.19 um.
 The 2% that the top may take of the 3% budget leaves the partition 1%.
 
 Floorplan derivation
@@ -530,7 +531,9 @@ the grid cross the partitions), so the channels are set only wide enough for
 the partitions' halos, 2.4 um or less. That gives a die of 340.038 x
 424.980 um (144,510 um2), a west strip of 40.230 um and channels of 2.136 um
 at a partition pitch of 52.896 um, a multiple of the M4 pitch so that every
-partition's M4 pins lie on the top's M4 tracks. The top's logic (26,308
+partition's M4 pins lie on the top's M4 tracks. The placer puts each
+partition on a 0.096 um grid, so the pitch alternates between 52.800 and
+52.992 um and the channels between 2.040 and 2.232 um. The top's logic (26,308
 cells, about 3,900 um2) fills about a quarter of the west strip.
 
 ==========================  ======================  ===========
@@ -539,7 +542,7 @@ Outline at RTL freeze       Size (um)               Area (um2)
 partition die               293.328 x 50.760        14,889
 partition core              291.168 x 49.680        14,465
 top die                     340.038 x 424.980       144,510
-channel between partitions  2.136
+channel between partitions  2.040 and 2.232
 ==========================  ======================  ===========
 
 Size

@@ -37,8 +37,9 @@ same with 21.6 um bumps (not taken)                             1.34%   1.40%
 
 Wider M9 straps did little, since the mesh was not where the drop lay. The
 gain came from keeping each partition's current short: an M7 strap of each
-rail within 0.35 um of the centre line, M8 straps at 5.28 um that fall alike
-over every partition's pins because they divide the 52.8 um partition pitch,
+rail within 0.35 um of the centre line, M8 straps at 5.28 um that fall alike,
+to within 0.19 um, over every partition's pins because they divide the
+partition pitch (52.8 and 52.992 um in turn),
 and an M9 pair with a bump column on the same line. The bump pitch stays at
 43.2 um for each rail.
 
