@@ -216,12 +216,11 @@ reason in the sign-off configuration: the recovery arm for unused state codes
 of ``wdec_bist_seq``, and the fail-flag set of ``wdec_part_bist``, which needs
 a macro that returns wrong data.
 
-``wdec_header`` is kept out of the mutant netlist for now. Yosys writes its
-block-table writes, whose part-selects have a variable offset, as selects
-with a negative offset, and Verilator reads those wrongly: only chunk 0 gets
-its word and symbol counts, and every run hangs on the netlist while the RTL
-passes. With the module simulated as written, the mutants of the other
-modules are judged, and ``wdec_header`` gets none.
+``wdec_header`` writes its block table with constant part-selects alone, one
+branch for each parity. Yosys wrote the earlier variable-offset selects as
+selects with a negative offset, which Verilator reads wrongly, so that every
+run hung on a netlist while the RTL passed. The module now reads the same
+from RTL and netlist, and its mutants are judged with the others.
 
 A mutant that survives is answered with a stronger check or a new case, never
 with an RTL change. The BIST port and time checks, the rate goal of
@@ -237,35 +236,62 @@ partition 0 a cycle faster than the others. The second catches the overrun
 event of partition 2 stuck at 0, which the single-destination segments never
 raised.
 
-The survivors of the draws in Results, and their causes:
+The survivors of the default draws in Results, and their causes. Each
+survivor was run again through all twelve runs on the mutant netlist of its
+draw, with a copy of the bench that prints the cycle of every east beat, and
+the beats were compared with those of the unmutated design. Only one survivor
+moves a beat; the others give every east beat at the same cycle. Causes marked
+"by reading" were found from the RTL and not proved.
 
-=========  ====================================================================  ==============================================================
-Level      Survivor                                                              Cause
-=========  ====================================================================  ==============================================================
-partition  ``wdec_part_input``: ``payload_pop[0]`` stuck at 0 in the compare     only a removal of three beats would differ, and the router
-           for a two-beat removal                                                frees at most two
-partition  ``wdec_table_builder``: ``hold`` stuck at 0                           the top starts a run only when every builder is idle and
-                                                                                 sends no header during it, so the hold never acts
-partition  ``wdec_context``: ``~grant_last`` inverted in ``granted_early``       not analysed further
-partition  ``wdec_context``: three mutants of ``~half`` in ``pair_single``       the early report of an odd chunk's last pair is lost and the
-           (control)                                                             report comes a cycle later, for a round that the chunk no
-                                                                                 longer needs
-partition  ``wdec_context``: ``active & ~word_here`` stuck at 1 in               not analysed further
-           ``finished`` (control)
-partition  ``wdec_header``: ``parity`` stuck at 1 in the write of                not analysed further
-           ``block_symbols`` (control)
-top        ``wdec_part_input``: reset value of ``pending``                       not observable: the same reset clears the payload buffer and
-                                                                                 the input register, so the value only selects between
-                                                                                 entries that all hold 0, and it is overwritten in the first
-                                                                                 cycle after reset, before a beat can arrive
-top        ``wdec_west_in``: reset value of an entry's data                      not observable: an entry is read only while it holds a beat,
-                                                                                 and the beat's transfer writes the entry
-top        ``wdec_context``: bit 4 of ``held_taken`` stuck at 0                  feeds only the report branch at ``wdec_context.v`` line 459,
-                                                                                 which no run reaches (see below)
-top        ``wdec_bist_seq``: end of the flush count stuck at 0 (control)        the result register keeps its reset value of 0, which a run
-                                                                                 on fault-free macros also gives
-top        three more in ``wdec_context`` and ``wdec_table_builder`` (control)   not analysed further
-=========  ====================================================================  ==============================================================
+=========  ==========================================================  ===========================================================
+Level      Survivor                                                    Effect and cause
+=========  ==========================================================  ===========================================================
+partition  ``wdec_context``: ``~grant_last`` inverted in               moves beats: the early report of a refill granted in the
+           ``granted_early`` (21)                                      decode cycle is lost, the report comes a cycle later, and
+                                                                       the data is unchanged. ``weights_per_lane_cycle`` falls
+                                                                       from 2.599 to 2.583, above the goal of 2.5. The
+                                                                       specification bounds rate and latency but fixes no beat
+                                                                       to a cycle, so no check drawn from it fails this mutant;
+                                                                       listed as a weakness of the bench
+partition  ``wdec_part_input``: ``payload_pop[0]`` stuck at 0 in the   no beat moves: only a removal of three beats would differ,
+           compare for a two-beat removal (4)                          and the router frees at most two
+partition  ``wdec_table_builder``: ``hold`` stuck at 0 (20)            no beat moves: the top starts a run only when every builder
+                                                                       is idle and sends no header during it, so the hold never
+                                                                       acts
+partition  ``wdec_context``: three mutants of ``~half`` in             no beat moves: the early report of an odd chunk's last pair
+           ``pair_single`` (90, 95, 106; control)                      is lost and the report comes a cycle later, for a round
+                                                                       that the chunk no longer needs
+partition  ``wdec_context``: ``active & ~word_here`` stuck at 1 in     no beat moves; by reading, the term differs only while a
+           ``finished`` (91; control)                                  word of the block is on the router's bus after its last
+                                                                       symbol is decoded, which only payload words left at the
+                                                                       end of a block give, and such a word is dropped either way
+partition  ``wdec_header``: ``parity`` stuck at 1 in the write of      no beat moves; by reading, an even header also writes the
+           ``block_symbols`` (109; control)                            odd slot's symbol count of chunk 4. A context reads that
+                                                                       count only when it loads the odd block, and the token for
+                                                                       the next even header is given only once every context has
+                                                                       left the block before it, that is after the load
+top        ``wdec_part_input``: reset value of ``pending`` (9)         not observable: the same reset clears the payload buffer and
+                                                                       the input register, so the value only selects between
+                                                                       entries that all hold 0, and it is overwritten in the first
+                                                                       cycle after reset, before a beat can arrive
+top        ``wdec_west_in``: reset value of an entry's data (22)       not observable: an entry is read only while it holds a beat,
+                                                                       and the beat's transfer writes the entry
+top        ``wdec_context``: bit 4 of ``held_taken`` stuck at 0 (29)   feeds only the report branch at ``wdec_context.v`` line 459,
+                                                                       which no run reaches (see below)
+top        ``wdec_table_builder``: reset of ``step2`` in partition 1   no beat moves; by reading, ``step2`` takes ``step1``, which
+           removed (92; control)                                       the reset clears, and the partition's reset lasts more than
+                                                                       two cycles with the builder's hold (``bist_en``) at 0
+top        ``wdec_bist_seq``: end of the flush count stuck at 0 (96;   the result register keeps its reset value of 0, which a run
+           control)                                                    on fault-free macros also gives; the kit's macro model
+                                                                       cannot fail
+top        ``wdec_context``: ``~grant_last`` stuck at 1 in             no beat moves; not analysed further
+           ``ready_next`` (101; control)
+top        ``wdec_table_builder``: a stage's valid held at 1 while     no beat moves; by reading, it acts only while BIST holds
+           the builder holds (103; control)                            the builder, which is then idle. When the run ends, one
+                                                                       stale entry passes the last stages: the last build's entry
+                                                                       is written again at address 255, and its done flag sets the
+                                                                       built flag of a slot that the next header clears
+=========  ==========================================================  ===========================================================
 
 One branch is not reached by any run: the report branch of ``wdec_context.v``
 line 459, a finished pair reported without the early report. It appears to be
@@ -312,4 +338,6 @@ With the earlier ``latency`` and ``errors`` cases the same draws caught 26 of
 control).
 
 The twelve runs together take about 3 seconds of simulation once the bench
-is built. Gate-level runs have not been made yet.
+is built. The sign-off command's gate-level check runs the same twelve runs
+on the synthesized and the final netlist of each level, from random and
+all-ones start states (runs ps06 and ts04 in ``runs/``).
