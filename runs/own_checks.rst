@@ -5,27 +5,31 @@ These are the checks that ``make signoff`` runs after the sign-off command on
 each level. Each check prints one ``pass`` or ``FAIL`` line an item and fails
 when an input is missing or a report cannot be read.
 
-Layout of the sign-off runs ps05 and ts04
------------------------------------------
+Layout of the sign-off runs ps05, ps06, ts04 and ts05
+-----------------------------------------------------
 
 Inputs: the partition of pr07 and the top of tr06 (``final.def``, ``final.v``
-and ``final.spef`` of each level), the build that passed ps05 and ts04. The
-drop checks take the bump array of ``signoff/auklet_wdec.bumps.toml``. The
-macro check reads the netlist and SS parasitics of sign-off run ps05, and
-gives +115.1 ps and +90.6 ps on the flow's own extraction.
+and ``final.spef`` of each level), the build that passed ps05 and ts04 and
+again ps06 and ts05. The drop checks take the bump array of
+``signoff/auklet_wdec.bumps.toml``. The macro check reads the netlist and SS
+parasitics of sign-off run ps06 (the same as ps05's), and gives +115.1 ps and
++90.6 ps on the flow's own extraction. The table gives the run made after
+ts05 (``make check-scan-final check-reset-x-final check-macro-slack
+check-vt-share-final check-floorplan-final check-flat-timing check-ir-bist``),
+which matched the run after ts04 within 1 ps.
 
 =============================  =====================================  ===============  ======
 Check                          Figure                                 Target           Result
 =============================  =====================================  ===============  ======
 flat setup, func and bist, SS  +23.8 ps                               0 ps             pass
-flat setup, shift, SS          +1953.6 ps                             0 ps             pass
-flat setup, FF                 +231.0 ps                              0 ps             pass
-flat hold, SS                  +24.9 ps                               0 ps             pass
+flat setup, shift, SS          +1954.5 ps                             0 ps             pass
+flat setup, FF                 +230.7 ps                              0 ps             pass
+flat hold, SS                  +25.0 ps                               0 ps             pass
 flat hold, FF                  +9.7 ps                                0 ps             pass
 macro to register, func, SS    +119.0 ps                              90 ps            pass
 register to macro, func, SS    +99.4 ps                               90 ps            pass
 SLVT share, whole design       13.5% (partition 14.4%, top 0.3%)      25%              pass
-floorplan and scan, both       20 items in the partition (65.2%       utilization     pass
+floorplan and scan, both       20 items in the partition (65.2%       utilization      pass
 levels                         utilization), 30 at the top            64 +/- 3%
 IR drop in BIST, partition     VDD 0.495%, VSS 0.815%                 1%               pass
 IR drop in BIST, top           VDD 0.578%, VSS 0.622%                 2%               pass

@@ -36,3 +36,5 @@ pr07,2026-12-25,wdec_partition,final (make; macro margin held after the tree),+1
 tr06,2026-12-25,auklet_wdec,final (make; grid pairs on the centre line; on pr07's views),+24.0,0,+10.8 (FF),0,0,144510 (die),939c1cb
 ps05,2026-12-25,wdec_partition,whole sign-off on pr07 (SIGNOFF PASS: 27 passed),+23.9,0,+9.7,0,0,10716,6531dcc
 ts04,2026-12-25,auklet_wdec,whole sign-off on tr06 (SIGNOFF PASS: 29 passed),+23.2,0,+10.7,0,0,144510 (die),b01f920
+ps06,2026-12-25,wdec_partition,whole sign-off on pr07 with the bench of b01f920 (SIGNOFF PASS: 27 passed),+23.9,0,+9.7,0,0,10716,aa6548b
+ts05,2026-12-26,auklet_wdec,whole sign-off on tr06 repeated (SIGNOFF PASS: 29 passed),+23.2,0,+10.7,0,0,144510 (die),aa6548b
