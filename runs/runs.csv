@@ -38,3 +38,4 @@ ps05,2026-12-25,wdec_partition,whole sign-off on pr07 (SIGNOFF PASS: 27 passed),
 ts04,2026-12-25,auklet_wdec,whole sign-off on tr06 (SIGNOFF PASS: 29 passed),+23.2,0,+10.7,0,0,144510 (die),b01f920
 ps06,2026-12-25,wdec_partition,whole sign-off on pr07 with the bench of b01f920 (SIGNOFF PASS: 27 passed),+23.9,0,+9.7,0,0,10716,aa6548b
 ts05,2026-12-26,auklet_wdec,whole sign-off on tr06 repeated (SIGNOFF PASS: 29 passed),+23.2,0,+10.7,0,0,144510 (die),aa6548b
+cs01,2026-12-26,both,make signoff from a clean clone (both SIGNOFF PASS; own checks pass),+23.2,0,+9.7,0,0,144510 (die),2ba85e4
