@@ -67,3 +67,8 @@ max = 300
 [[goal]]
 figure = "bench_bist_cycles"
 max = 3200
+
+# outline frozen with the RTL: 340.038 x 424.980 um, from 64% starting utilization in the partitions
+[[goal]]
+figure = "die_area_um2"
+max = 144510

@@ -22,3 +22,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline frozen with the RTL: 293.328 x 50.760 um, at 64% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14890
