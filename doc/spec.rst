@@ -379,6 +379,69 @@ with zeros and writes the beat into a two-entry skid buffer. A beat holds one
 block only. A pair that is decoded in cycle t is assembled in t+1 and can leave
 in a beat in t+2.
 
+Block timing
+~~~~~~~~~~~~
+
+The cycle of every east beat of a block is fixed by the rules above when the
+block leaves the partition no choice:
+
+* the code has four symbols, each of 2 bits;
+* N is a multiple of 128 and at most 1,024, so every chunk holds N/128 whole
+  words and the payload is at most 8 beats, which the top's 8 credits let pass
+  in consecutive cycles;
+* the table is built and no other block is held when the first payload beat
+  arrives;
+* the other partitions are idle, and the payload beats pass the west port in
+  consecutive cycles with no other beat between them;
+* ``east_ready`` of the partition is held at 1.
+
+Cycle 0 is the cycle in which the first payload beat passes the west port, and
+a step of cycle n is registered at its end. The first beat takes 12 cycles:
+
+=====  ==========================================================================
+Cycle  Step
+=====  ==========================================================================
+4      the partition samples the beat on ``in_`` (Trunks)
+5      the beat is written into the payload buffer
+6      the router grants round 0 from the beat, which holds eight words
+7      the words reach the contexts, and one context of each lane issues its read
+8      the other context of each lane issues its read, and the first one decodes
+9      the other context decodes four symbols, its pairs of rounds 0 and 1
+10     the pairs are assembled and queued
+11     the packer takes the beat of round 0 into its skid buffer
+12     the beat passes the east port
+=====  ==========================================================================
+
+A read of four 2-bit codes completes two pairs, the most that one read may
+complete, and each context reads every second cycle. Every chunk therefore
+completes one pair a cycle, the eight chunks a round a cycle, and the packer
+takes a beat a cycle. The context that issues first in its lane completes its
+pairs of rounds 2k and 2k+1 in cycle 8 + 2k, the other one in cycle 9 + 2k.
+Which context of a lane issues first depends on how many cycles the lane's
+clock has run, and the timing is the same either way.
+
+The refill keeps pace with the reads. Round 1 is granted in cycle 10, after
+the last decode of a pair of round 0, and round r in cycle 9 + r. When round r
+is granted, the first context of each lane already holds its pair of round r.
+The other one holds it too for an odd r, and for an even r completes it in the
+decode of that same cycle. A report granted in such a decode counts the
+granted word at once (Refill handshake), so every context reports for round
+r+1 in the next cycle. A chunk spends 4 bits a round, so the refill rule gives
+it a word before round 0 and then before round 8m - 3 (m = 1, 2, ...), when it
+holds 12 bits. That word reaches the context in cycle 8m + 7, the issue cycle
+of the first read that needs it (rounds 8m and 8m+1 of the first context), and
+no read waits for a word. The packer takes a pair from every queue in each
+cycle, so no queue fills.
+
+Beat b thus has its eight pairs queued by cycle 10 + b, is taken by the packer
+in cycle 11 + b and passes the east port in cycle 12 + b. The last beat,
+b = N/16 - 1, passes this many cycles after the first payload beat::
+
+    T = N/16 + 11
+
+The ``timing`` case sends a block of N = 1,024 three times to each partition,
+so the 64 beats of every block must pass in cycles 12 to 75.
+
 Memory BIST
 -----------
 
@@ -389,6 +452,12 @@ one a cycle. Commands go down both trunks with their stations, and each
 partition compares its own read data with the expected value that travels with
 the command, so the station delay needs no correction. The result is
 collected after the last compare has passed back up the stations.
+
+With its solid backgrounds March C- finds a cell stuck at 0 or at 1, a cell
+that cannot rise or cannot fall, and an idempotent coupling fault between the
+same bit of two words in either address order. Each such fault sets the fail
+flag of its macro alone, and a macro's flag is set by any bit of any word that
+reads back other than expected.
 
 Clocks, reset and modes
 -----------------------

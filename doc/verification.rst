@@ -11,13 +11,17 @@ model wrote for that case. It is written from :doc:`interface` and
 The bench is plain SystemVerilog without classes, DPI or file output. The
 sign-off command builds it with Verilator (``--binary --timing``) and runs it
 from the project root, once for each run below, on the RTL and on the gate
-netlists. The bench is not run in the four-state simulator, because the
-kit's Verilog model of the table macro writes the OR of the new and the old
-word. From an unknown start every written word stays unknown there, so the
-first table read of ``table`` returns X and the run hangs with the context's
-counts unknown. Only the reset X check of ``scripts/x_check.py`` runs in four
-states, and finds every control output of both levels known by the fifth
-edge of the reset.
+netlists. The table macro is simulated by the bench's own model
+``tb/fakeram7_256x32.sv``, named as the macro's model in both sign-off
+configurations, so that the same model serves the RTL, the netlists, coverage
+and mutants. It is a single-port RAM that returns the old word on a write and
+unknown data while its enable is low, and it can hold one memory fault chosen
+by plusargs (Memory faults). The kit's own Verilog model writes the OR of the
+new and the old word and is not used.
+
+The bench is not run in the four-state simulator. Only the reset X check of
+``scripts/x_check.py`` runs in four states, and finds every control output of
+both levels known by the fifth edge of the reset.
 
 Stimulus and checking
 ---------------------
@@ -62,7 +66,10 @@ BIST port                ``west_in_ready`` is 0 in the cycle after the transfer 
 BIST time                an accepted run answers at least 2,596 cycles after its start packet (16
                          idle cycles, 4 set-up cycles, 2,560 operations and 16 flush cycles) and at
                          least 256 + 2,596 cycles after the last header before it, whose table must
-                         be built before the run begins
+                         be built before the run begins; a run started with no header before it
+                         answers within 3,200 cycles
+BIST result              with a macro fault chosen, every BIST answer carries the result bit of each
+                         faulty macro and no other (Memory faults)
 held beat                ``east_valid[p]`` and ``west_st_valid`` stay 1 with unchanged data until
                          the beat is taken
 control outputs          ``west_in_ready``, ``east_valid`` and ``west_st_valid`` are never X or Z
@@ -88,37 +95,44 @@ presented from the sixth edge on, so it is taken in the first cycle in which
 Runs
 ----
 
-==========================  ==============  ================================================================
-Run                         Case            Stimulus and checks beyond the common ones
-==========================  ==============  ================================================================
-``+test=workload``          workload        every east output ready; throughput figure of at least 2.5; no
-                                            decode bubble at a block boundary
-``+test=latency``           latency         west-to-east figure on the block whose table was built before
-                                            its payload came; the same blocks on each partition in turn, whose
-                                            east beats must come at the same cycles on every partition
-``+test=table``             table           table-ready figure on the first block
-``+test=bist``              bist            BIST figure; the result packet names no failing macro; a
-                                            second run started directly behind a header of N = 0
-``+test=bist_refused``      bist_refused    at least one BIST start answered with type 8'h03
-``+test=short``             short           short blocks back to back, N from 0 to 64, and N = 128 and 24
-``+test=unbalanced``        unbalanced      one block of N = 8192 with 1-bit codes in chunk 0 and 3-bit
-                                            codes in chunk 1
-``+test=errors``            errors          every error of :doc:`interface` once, each followed by a read
-                                            status; each block of N = 0 is followed by two more blocks; then
-                                            each partition error on all eight partitions at once
-``+test=config``            config          configuration packets at every header position
-``+test=reset``             short, config   random inputs before any reset, then a reset; a reset halfway
-                                            through short and halfway through config, in mid-traffic with
-                                            random ready; then the whole short case with ``test_mode`` at 1
-                                            (synchronizer bypassed, every clock gate on)
-``+test=backpressure``      short           east outputs 0, 2 and 6 held for 3000 cycles, then random
-                                            ready; outputs 1, 5 and 7 held for 2500 cycles, then random
-``+test=random +seed=N``    config, short   a gap of 1 to 4 cycles before a quarter of the west beats,
-                                            random data on idle cycles, east ready at 60% and status
-                                            ready at 50%, a reset between the two cases
-==========================  ==============  ================================================================
+The sign-off command takes at most twelve runs, so a run may drive several
+cases in turn, with a reset before each.
 
-In ``backpressure`` the headers of a held partition keep arriving until its
+==========================  ==================  ============================================================
+Run                         Cases               Stimulus and checks beyond the common ones
+==========================  ==================  ============================================================
+``+test=workload``          workload            every east output ready; throughput figure of at least 2.5;
+                                                no decode bubble at a block boundary
+``+test=latency``           latency, table,     west-to-east figure on the block whose table was built
+                            timing              before its payload came; the same blocks on each partition
+                                                in turn, whose east beats must come at the same cycles on
+                                                every partition; table-ready figure on the first block of
+                                                table; every east beat of timing at the cycle that
+                                                :doc:`spec` (Block timing) gives
+``+test=bist``              bist, bist_refused  BIST figure; the result packet names no failing macro; a
+                                                second run started directly behind a header of N = 0; at
+                                                least one BIST start answered with type 8'h03
+``+test=short``             short, unbalanced   short blocks back to back, N from 0 to 64, and N = 128 and
+                                                24; one block of N = 8192 with 1-bit codes in chunk 0 and
+                                                3-bit codes in chunk 1
+``+test=errors``            errors, config      every error of :doc:`interface` once, each followed by a
+                                                read status; each block of N = 0 is followed by two more
+                                                blocks; then each partition error on all eight partitions at
+                                                once; configuration packets at every header position
+``+test=reset``             short, config       random inputs before any reset, then a reset; a reset
+                                                halfway through short and halfway through config, in
+                                                mid-traffic with random ready; then the whole short case
+                                                with ``test_mode`` at 1 (synchronizer bypassed, every clock
+                                                gate on)
+``+test=stalls +seed=N``    short, config,      short with east outputs 0, 2 and 6 held for 3000 cycles,
+                            short               then random ready, and outputs 1, 5 and 7 held for 2500
+                                                cycles, then random; then config and short with a gap of 1
+                                                to 4 cycles before a quarter of the west beats, random data
+                                                on idle cycles, east ready at 60% and status ready at 50%
+``+test=bist_fault``        bist_fault         five runs, each with one kind of macro fault (Memory faults)
+==========================  ==================  ============================================================
+
+While its east outputs are held in ``stalls`` the headers of a held partition keep arriving until its
 slot is full, and the whole input then stops behind them (head-of-line, see
 :doc:`interface`).
 
@@ -135,6 +149,52 @@ changes that move a beat in one instance without changing its data, such as a
 context that takes fewer symbols a read or a word that is no longer taken
 ahead of its grant.
 
+Memory faults
+~~~~~~~~~~~~~
+
+The macro model reads ``+fault=KIND``, ``+fault_macro=P.L.T`` (partition,
+lane and table letter, or ``all``), ``+fault_word`` and ``+fault_bit``, and
+for a coupling fault ``+fault_aggressor``. Each instance finds its partition,
+lane and table from its own hierarchical name, which is the same in the RTL
+and in the netlists, and stops the run if it cannot. With no ``+fault`` it is
+a fault-free RAM, and every other run gives exactly the results it gave with
+the kit's model, the OR corrected.
+
+=========  ========================================================================
+Kind       Cell of ``fault_word``, bit ``fault_bit``
+=========  ========================================================================
+sa0, sa1   reads 0 or 1 whatever is written
+rise       cannot change from 0 to 1 (a transition fault)
+fall       cannot change from 1 to 0
+couple     set to 1 when a write changes the same bit of ``fault_aggressor`` from 0
+           to 1 (an idempotent coupling fault)
+=========  ========================================================================
+
+The ``bist_fault`` case holds one BIST start on an idle design and nothing
+else, so that no block decodes through a faulty macro. The bench derives the
+expected result from ``+fault_macro`` (bit 8p + 2l + b, b = 1 for table B, or
+every bit for ``all``), puts it in place of the fault-free answer of the
+case, and checks the answer beat by beat, and its time, as in every run.
+
+======================================================================  ===========================
+Run                                                                     Expected result
+======================================================================  ===========================
+``+fault=sa0 +fault_macro=0.0.a +fault_word=0 +fault_bit=0``            bit 0
+``+fault=sa1 +fault_macro=7.3.b +fault_word=255 +fault_bit=31``         bit 63
+``+fault=rise +fault_macro=3.1.b +fault_word=128 +fault_bit=17``        bit 27
+``+fault=couple +fault_macro=5.2.a +fault_word=12``                     bit 44; the aggressor lies
+``+fault_aggressor=77 +fault_bit=5``                                    above the victim, so the
+                                                                        fault shows in a down element
+``+fault=fall +fault_macro=all +fault_word=9 +fault_bit=30``            every bit
+======================================================================  ===========================
+
+The runs cover macros A and B, all four lanes, partitions 0, 3, 5 and 7 and
+each fault kind. Every answer came 2,602 cycles after its start, as on good
+macros. With the compare of ``wdec_part_bist`` pointed at the other macro of
+its lane, in a scratch copy of the RTL, the ``sa0`` run failed with bit 1 in
+place of bit 0 and the ``couple`` run with bit 45 in place of bit 44, so a
+swapped bit does not pass.
+
 Cases from the design review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -145,21 +205,21 @@ the reference model, with the common checks above.
 Case                                                           Run                                  Checked by
 =============================================================  ===================================  ==========================================================
 N = 128 with four 2-bit codes, every chunk exactly one word    ``short`` (destinations 2 and 5),    east beats
-                                                               also ``reset``, ``backpressure``,
-                                                               ``random``
+                                                               also ``reset`` and ``stalls``
 N = 24, chunks 0, 5, 6 and 7 without a pair in the last round  as above                             east beats
-BIST start while destination 3 holds header(0) and header(1)   ``bist_refused``                     answer type 8'h03, BIST port check, the rest of the
+BIST start while destination 3 holds header(0) and header(1)   ``bist`` (case bist_refused)         answer type 8'h03, BIST port check, the rest of the
 without payload(0)                                                                                  stream decoded
-unbalanced chunks on a long block (N = 8,192)                  ``unbalanced``                       east beats, watchdog
+unbalanced chunks on a long block (N = 8,192)                  ``short`` (case unbalanced)          east beats, watchdog
 header directly behind the BIST packet, first block after      ``bist``                             BIST port and time checks, east beats of every
 BIST                                                                                                partition after the run
 BIST start directly behind a header of N = 0                   ``bist``                             BIST time check (the run waits for the table build)
-east back-pressure held long while headers arrive              ``backpressure``                     east beats, held-beat check, watchdog
+east back-pressure held long while headers arrive              ``stalls``                           east beats, held-beat check, watchdog
 each error of :doc:`interface`                                 ``errors``                           read status answer after each segment, east beats
 code, offsets, overrun and length errors on every partition    ``errors``                           read status answer with the flag of all eight partitions
 the same blocks on every partition in turn                     ``latency``                          east beat cycles equal on every partition
-configuration packets at every header position                 ``config``, ``random``               status beats in order
+configuration packets at every header position                 ``errors``, ``stalls``               status beats in order
 N = 0 blocks next to a header with ``last``                    ``short`` (destinations 0, 1, 3)     beat counts, status and east beats
+a macro fault in one macro, or in all 64                       ``bist_fault``                       result bit of each faulty macro alone, BIST time
 =============================================================  ===================================  ==========================================================
 
 Not yet built

@@ -751,6 +751,62 @@ fail flag 0), and one more block on destination 3 follows it.
 """, good)
 
 
+def case_timing():
+    rng = random.Random(1011)
+    alphabet = [symbol_of(value) for value in (0, 1, -1, 2)]
+    lengths = [0] * 16
+    for symbol in alphabet:
+        lengths[symbol] = 2
+    block = make_block(rng, rng.choices(alphabet, k=1024), 0, lengths)
+
+    # a payload beat that looks like a BIST start closes the west port for a few cycles, and
+    # the beats must pass in consecutive cycles
+    for beat in block.payload_beats():
+        if beat >> 252 == wm.KIND_CONFIG and beat >> 240 & 0xFF == wm.OP_BIST_START:
+            raise SystemExit("timing: a payload beat would be held as a possible BIST start")
+
+    # the context of a lane that reads first depends on how long the lane clock has run, and
+    # the odd wait of the third block makes both orders occur
+    items = [wm.barrier()]
+    good = {}
+    for dest in range(8):
+        good[dest] = []
+        for index, wait in enumerate((400, 400, 401)):
+            copy = dataclasses.replace(block, channel=8 * index + dest, last=True)
+            items += single(dest, [("header", copy.header_beats())])
+            items.append(wm.barrier(wait))
+            items += single(dest, [("payload", copy.payload_beats())])
+            items.append(wm.barrier())
+            good[dest].append(copy)
+    write_case("timing", items, """
+Cycle timing of a fully determined block. N = 1024 with four symbols of 2-bit
+codes, so every read completes two pairs and the block gives one east beat a
+cycle. Each header is followed by a barrier with a wait of 400 or 401 cycles,
+so the table is built before the 8 payload beats are sent in consecutive
+cycles. East beat b of a block must pass 12 + b cycles after its first payload
+beat, the last one after 75 cycles.
+
+The block is sent three times to destination 0, then to destination 1 and so
+on, each destination alone and after a barrier, with channels 0, 8 and 16 plus
+the destination. Which context of a lane reads first depends on how many
+cycles the lane's clock has run. With waits of 400, 400 and 401 cycles, the
+cycles that it runs from one block's first payload beat to the next differ in
+parity between the second and the third block, so every lane meets the block
+in both orders.
+""", good)
+
+
+def case_bist_fault():
+    items = [(0, 0, wm.config_beat(wm.OP_BIST_START, 0x31)), wm.barrier()]
+    write_case("bist_fault", items, """
+Memory BIST alone on an idle design: one BIST start on destination 0 and
+nothing else, so that a macro fault chosen for the bench's macro model
+changes no decoded block. The file holds the fault-free answer (every fail
+flag 0); with a fault chosen the bench expects the result bit of each faulty
+macro set instead.
+""", {dest: [] for dest in range(8)})
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -761,6 +817,8 @@ CASES = {
     "config": case_config,
     "bist": case_bist,
     "bist_refused": case_bist_refused,
+    "bist_fault": case_bist_fault,
+    "timing": case_timing,
 }
 
 

@@ -25,6 +25,7 @@ sdc = ["constraints/auklet_wdec.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = "tb/fakeram7_256x32.sv"
 
 [[macro]]
 name = "wdec_partition"
@@ -65,8 +66,3 @@ reason = "scan_en is 0 in func and bist, so no flop selects its scan input and t
 module = "wdec_bist_seq"
 text = ["default: begin"]
 reason = "the sequencer's state register only ever holds its named codes, so no input reaches the recovery arm for an unused code"
-
-[[coverage.exclude]]
-module = "wdec_part_bist"
-text = ["compare_now & mismatch"]
-reason = "a fail flag is set only when a macro returns data other than it was written, which a fault-free macro model never does and no port can cause"

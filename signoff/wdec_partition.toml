@@ -23,6 +23,7 @@ sdc = ["constraints/wdec_partition.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = "tb/fakeram7_256x32.sv"
 
 # port budgets, shared with the top
 [[timing.port]]
@@ -48,8 +49,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
-
-[[coverage.exclude]]
-module = "wdec_part_bist"
-text = ["compare_now & mismatch"]
-reason = "a fail flag is set only when a macro returns data other than it was written, which a fault-free macro model never does and no port can cause"

@@ -18,10 +18,15 @@ module auklet_wdec_tb;
   localparam int HEADER_LATENCY = 5;
   localparam int DECODE_LATENCY = 7;
 
+  // block timing of the specification: beat b of a block of 2-bit codes passes 12 + b cycles
+  // after its first payload beat
+  localparam int TIMING_FIRST_BEAT = 12;
+
   // BIST timing from the specification: 16 idle cycles before bist_en, the first
   // operation 4 cycles later, 2,560 operations and 16 cycles for the last compare.
   // a table build writes 256 entries, one a cycle, and the run waits for it
   localparam int BIST_MIN_CYCLES = 16 + 4 + 2560 + 16;
+  localparam int BIST_MAX_CYCLES = 3200;
   localparam int TABLE_ENTRIES = 256;
 
   localparam int BARRIER_IDLE = 64;
@@ -160,6 +165,11 @@ module auklet_wdec_tb;
   logic [31:0] random_state;
   string test_name;
 
+  // memory fault of the macro model, if any, and the result packet it must give
+  string fault_kind;
+  string fault_macro;
+  logic [63:0] fault_result;
+
   function automatic logic [31:0] next_random();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
@@ -175,6 +185,34 @@ module auklet_wdec_tb;
     $display("BENCH FAIL %s (case %s, cycle %0d)", message, case_name, cycle_count);
     $finish;
     forever @(posedge clk);
+  endtask
+
+  // the macro of partition p, lane l and table t (a = 0, b = 1) owns result bit 8p + 2l + t
+  task automatic choose_fault();
+    int part;
+    int lane;
+    byte letter;
+
+    fault_kind = "none";
+    fault_macro = "";
+    fault_result = '0;
+    if (!$value$plusargs("fault=%s", fault_kind))
+      return;
+    if (!$value$plusargs("fault_macro=%s", fault_macro))
+      fail("a fault needs +fault_macro");
+    if (fault_macro == "all") begin
+      fault_result = '1;
+    end else begin
+      if (fault_macro.len() != 5 || fault_macro.getc(1) != "." || fault_macro.getc(3) != ".")
+        fail({"fault_macro ", fault_macro, " is not P.L.T"});
+      part = fault_macro.getc(0) - "0";
+      lane = fault_macro.getc(2) - "0";
+      letter = fault_macro.getc(4);
+      if (part < 0 || part >= PARTS || lane < 0 || lane >= LANES || (letter != "a" && letter != "b"))
+        fail({"fault_macro ", fault_macro, " names no macro"});
+      fault_result[8 * part + 2 * lane + (letter == "b" ? 1 : 0)] = 1'b1;
+    end
+    $display("fault %s in macro %s: every BIST result must be %016h", fault_kind, fault_macro, fault_result);
   endtask
 
   // vector loading
@@ -202,6 +240,12 @@ module auklet_wdec_tb;
       $readmemh({folder, "west.hex"}, west_mem);
     if (status_total > 0)
       $readmemh({folder, "status.hex"}, status_mem);
+
+    // the cases hold fault-free answers: a BIST result then names the faulty macros
+    if (fault_kind != "none")
+      for (int i = 0; i + 1 < status_total; i += 2)
+        if (status_mem[i][63:56] == 8'h02)
+          status_mem[i + 1] = fault_result;
 
     all_east = 0;
     for (int p = 0; p < PARTS; p++) begin
@@ -380,6 +424,9 @@ module auklet_wdec_tb;
     run = cycle_count - config_cycle[packet];
     if (run < BIST_MIN_CYCLES)
       fail($sformatf("BIST answer %0d came %0d cycles after its start, at least %0d expected", packet, run, BIST_MIN_CYCLES));
+    if (config_header_cycle[packet] < 0 && run > BIST_MAX_CYCLES)
+      fail($sformatf("BIST answer %0d came %0d cycles after its start on an idle design, at most %0d allowed",
+                     packet, run, BIST_MAX_CYCLES));
     if (config_header_cycle[packet] >= 0) begin
       since_header = cycle_count - config_header_cycle[packet];
       if (since_header < TABLE_ENTRIES + BIST_MIN_CYCLES)
@@ -739,6 +786,33 @@ module auklet_wdec_tb;
     $display("partitions 0 to 7 gave their %0d east beats at the same cycles", east_total[0]);
   endtask
 
+  task automatic check_timing();
+    int index;
+    int beat;
+    int expected;
+    int received;
+
+    for (int p = 0; p < PARTS; p++) begin
+      if (block_count[p] == 0)
+        fail($sformatf("partition %0d has no block in the timing case", p));
+      for (int b = 0; b < block_count[p]; b++) begin
+        index = p * MAX_BLOCKS + b;
+        if (!block_resident[index] || block_payload_cycle[index] < 0 || block_beats[index] == 0)
+          fail($sformatf("partition %0d block %0d has no payload after a resident table in the timing case", p, b));
+        for (int i = 0; i < block_beats[index]; i++) begin
+          beat = block_first_beat[index] + i;
+          expected = TIMING_FIRST_BEAT + i;
+          received = beat_cycle[p * MAX_EAST + beat] - block_payload_cycle[index];
+          if (received != expected)
+            fail($sformatf("east %0d beat %0d (block %0d) came %0d cycles after the block's first payload beat, %0d in the specification",
+                           p, beat, b, received, expected));
+        end
+      end
+    end
+    $display("every timing block gave its %0d beats %0d to %0d cycles after its first payload beat",
+             block_beats[0], TIMING_FIRST_BEAT, TIMING_FIRST_BEAT + block_beats[0] - 1);
+  endtask
+
   task automatic report_table();
     int index;
     int measured;
@@ -764,6 +838,21 @@ module auklet_wdec_tb;
         return;
       end
     fail("no accepted BIST start in the case");
+  endtask
+
+  task automatic report_fault();
+    int answers;
+
+    answers = 0;
+    for (int c = 0; c < config_count; c++)
+      if (config_opcode[c] == 8'h02 && status_mem[2 * c][63:56] == 8'h02) begin
+        if (answer_cycle[c] < 0)
+          fail($sformatf("BIST start %0d has no answer", c));
+        $display("BIST answer %0d: result %016h after %0d cycles", c, status_mem[2 * c + 1], answer_cycle[c] - config_cycle[c]);
+        answers = answers + 1;
+      end
+    if (answers == 0)
+      fail("no accepted BIST start in the case");
   endtask
 
   task automatic report_refusal();
@@ -814,7 +903,6 @@ module auklet_wdec_tb;
 
   initial begin
     int seed;
-    string chosen;
 
     rst_n = 1'b0;
     drive_rst_n = 1'b0;
@@ -860,6 +948,9 @@ module auklet_wdec_tb;
     test_name = "workload";
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    choose_fault();
+    if (fault_kind != "none" && test_name != "bist_fault")
+      fail({"a memory fault is allowed only in the bist_fault test, not in ", test_name});
     $display("test %s, seed %0d, clock %.3f ns", test_name, seed, period_ns);
 
     case (test_name)
@@ -872,38 +963,42 @@ module auklet_wdec_tb;
         run_case("latency");
         report_latency();
         check_alike();
-      end
-      "table": begin
         run_case("table");
         report_table();
+        run_case("timing");
+        check_timing();
       end
       "bist": begin
         run_case("bist");
         report_bist();
-      end
-      "bist_refused": begin
         run_case("bist_refused");
         report_refusal();
+      end
+      "bist_fault": begin
+        if (fault_kind == "none")
+          fail("the bist_fault test needs +fault");
+        run_case("bist_fault");
+        report_fault();
       end
       "reset": begin
         ready_mode = READY_RANDOM;
         run_reset();
       end
-      "backpressure": begin
+      "stalls": begin
         ready_mode = READY_HOLD;
-        chosen = "short";
-        if (!$value$plusargs("case=%s", chosen))
-          chosen = "short";
-        run_case(chosen);
-      end
-      "random": begin
+        run_case("short");
         ready_mode = READY_RANDOM;
         random_gaps = 1'b1;
         run_case("config");
         run_case("short");
       end
-      "short", "unbalanced", "errors", "config": begin
-        run_case(test_name);
+      "short": begin
+        run_case("short");
+        run_case("unbalanced");
+      end
+      "errors": begin
+        run_case("errors");
+        run_case("config");
       end
       default: fail({"unknown test ", test_name});
     endcase
