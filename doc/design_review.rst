@@ -140,6 +140,10 @@ on the placed design.
      - high
      - Rotation and refill are defined per round of C pairs, and the packer
        cuts rounds into beats.
-     - At LANES = 4 a round is a beat, so every bench run covers it. The
-       model and the RTL are built for C = 8 only, and the cases at 2, 3, 5
-       and 6 lanes stand in the test plan of :doc:`verification`.
+     - Open. At LANES = 4 a round is a beat, so every bench run covers it.
+       The model and the RTL are built for C = 8 only, and the cases at 2, 3,
+       5 and 6 lanes stand in the test plan of :doc:`verification`. Until
+       they are built, elaboration of ``wdec_partition`` stops for any other
+       lane count; the LANES = 4 netlist is unchanged by that guard
+       (synthesis gives the same netlist byte for byte, and the equivalence
+       check proves the guarded RTL equal to the signed-off netlist).

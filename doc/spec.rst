@@ -26,7 +26,10 @@ The requirement accepts 2 to 6 lanes, but the partition RTL holds for
 beat of eight pairs, so C must be 8, and the router frees at most one payload
 beat a round, which holds for C up to 8. The header, contexts and lanes follow
 the parameter. Another lane count needs a packer that splits or joins rounds
-and a review of the output format.
+and a review of the output format. Until one is built and tested, elaboration
+of ``wdec_partition`` stops with the message "wdec_partition is built for
+LANES = 4 only" for any other value, so that no partition that can hang is
+built.
 
 Top level
 ---------

@@ -31,6 +31,13 @@ module wdec_partition #(
     output reg  [3:0]           stat_error
 );
 
+    // the packer's rounds and the router's refill hold for four lanes alone
+    generate
+        if (LANES != 4) begin : g_lanes
+            $fatal(1, "wdec_partition is built for LANES = 4 only, not %0d", LANES);
+        end
+    endgenerate
+
     localparam CHUNKS = 2 * LANES;
     localparam VIEW = (CHUNKS + 14) / 8;
     localparam QUEUE = 5;
