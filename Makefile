@@ -36,28 +36,12 @@ include tools/backend.mk
 include scripts/checks.mk
 include scripts/dft.mk
 include scripts/signoff.mk
+include scripts/ci.mk
 
 synth: $(PART)/synth.v $(TOP)/synth.v
 partition: $(PART)/3_3_place.def $(PART)/wdec_partition.lef $(addprefix $(PART)/wdec_partition_,slow.lib typical.lib fast.lib)
 top: $(TOP)/3_3_place.def
 place: partition top
-
-# checks that CI runs at every landing: sources, bench, coverage and mutants; the flow at
-# full size through detailed routing; early sign-off on the placed designs; placement,
-# macros, grid, routing, constraints and slack of the routed designs, where only what
-# signoff/pending lists may fail; equivalence of the last netlists; floorplan and scan targets
-CI := $(BUILD)/ci
-ci: partition_final top_final
-	signoff run signoff/wdec_partition.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/wdec_partition.function
-	signoff run signoff/auklet_wdec.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/auklet_wdec.function
-	signoff run signoff/wdec_partition.toml --early $(PART)/3_3_place.def -j $(THREADS)
-	signoff run signoff/auklet_wdec.toml --early $(TOP)/3_3_place.def -j $(THREADS)
-	signoff run signoff/wdec_partition.toml --only placement,macros,grid,routing,sdc,constrained,slack -j $(THREADS) --out $(CI)/wdec_partition.layout
-	signoff run signoff/auklet_wdec.toml --only placement,macros,grid,routing,sdc,constrained,slack -j $(THREADS) --out $(CI)/auklet_wdec.layout
-	$(MAKE) equivalence
-	for level in wdec_partition auklet_wdec; do \
-		CHECK_LEVEL=$$level CHECK_DEF=$(BUILD)/$$level/final.def ./scripts/check_floorplan.tcl || exit 1; \
-	done
 
 images: doc/images/wdec_partition_placed.png doc/images/auklet_wdec_placed.png
 
