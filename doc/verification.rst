@@ -271,10 +271,10 @@ Coverage and mutants
 The sign-off command measures line and branch coverage over all twelve runs
 and draws mutants from the RTL as Yosys reads it. The partition is measured
 where it stands in the top's testbench (``dut.u_part0``), and every instance
-of a module counts as one. Two exclusions are configured, each with its
-reason in the sign-off configuration: the recovery arm for unused state codes
-of ``wdec_bist_seq``, and the fail-flag set of ``wdec_part_bist``, which needs
-a macro that returns wrong data.
+of a module counts as one. One exclusion is configured, with its reason in
+the top's sign-off configuration: the recovery arm for unused state codes of
+``wdec_bist_seq``. The fail-flag set of ``wdec_part_bist`` is counted, and the
+``bist_fault`` runs reach it.
 
 ``wdec_header`` writes its block table with constant part-selects alone, one
 branch for each parity. Yosys wrote the earlier variable-offset selects as
@@ -294,25 +294,24 @@ a router of partition 2 that no longer offers a word ahead of its grant and,
 at the partition level, a lane clock gate that is always on, which makes
 partition 0 a cycle faster than the others. The second catches the overrun
 event of partition 2 stuck at 0, which the single-destination segments never
-raised.
+raised. The ``timing`` case of ``latency`` was added for a context of
+partition 0 that reports a refill granted in its decode cycle one cycle late
+(mutant 21 of the partition's draw). That moved beats without changing their
+data, and the workload rate fell from 2.599 to 2.583, above the goal. The
+case fixes every east beat of a block to the cycle that :doc:`spec` (Block
+timing) derives, and the mutant now fails it at beat 136 (21 cycles after the
+block's first payload beat, 20 in the specification).
 
 The survivors of the default draws in Results, and their causes. Each
-survivor was run again through all twelve runs on the mutant netlist of its
-draw, with a copy of the bench that prints the cycle of every east beat, and
-the beats were compared with those of the unmutated design. Only one survivor
-moves a beat; the others give every east beat at the same cycle. Causes marked
-"by reading" were found from the RTL and not proved.
+survivor was run again through the runs of the earlier bench on the mutant
+netlist of its draw, with a copy of the bench that prints the cycle of every
+east beat, and the beats were compared with those of the unmutated design.
+None of them moves a beat. Causes marked "by reading" were found from the RTL
+and not proved.
 
 =========  ==========================================================  ===========================================================
 Level      Survivor                                                    Effect and cause
 =========  ==========================================================  ===========================================================
-partition  ``wdec_context``: ``~grant_last`` inverted in               moves beats: the early report of a refill granted in the
-           ``granted_early`` (21)                                      decode cycle is lost, the report comes a cycle later, and
-                                                                       the data is unchanged. ``weights_per_lane_cycle`` falls
-                                                                       from 2.599 to 2.583, above the goal of 2.5. The
-                                                                       specification bounds rate and latency but fixes no beat
-                                                                       to a cycle, so no check drawn from it fails this mutant;
-                                                                       listed as a weakness of the bench
 partition  ``wdec_part_input``: ``payload_pop[0]`` stuck at 0 in the   no beat moves: only a removal of three beats would differ,
            compare for a two-beat removal (4)                          and the router frees at most two
 partition  ``wdec_table_builder``: ``hold`` stuck at 0 (20)            no beat moves: the top starts a run only when every builder
@@ -341,9 +340,6 @@ top        ``wdec_context``: bit 4 of ``held_taken`` stuck at 0 (29)   feeds onl
 top        ``wdec_table_builder``: reset of ``step2`` in partition 1   no beat moves; by reading, ``step2`` takes ``step1``, which
            removed (92; control)                                       the reset clears, and the partition's reset lasts more than
                                                                        two cycles with the builder's hold (``bist_en``) at 0
-top        ``wdec_bist_seq``: end of the flush count stuck at 0 (96;   the result register keeps its reset value of 0, which a run
-           control)                                                    on fault-free macros also gives; the kit's macro model
-                                                                       cannot fail
 top        ``wdec_context``: ``~grant_last`` stuck at 1 in             no beat moves; not analysed further
            ``ready_next`` (101; control)
 top        ``wdec_table_builder``: a stage's valid held at 1 while     no beat moves; by reading, it acts only while BIST holds
@@ -362,42 +358,42 @@ reported early by the decode that completes it. The branch is left counted.
 Results
 -------
 
-The latest results come from ``signoff run signoff/auklet_wdec.toml`` and
-``signoff run signoff/wdec_partition.toml``, each with ``--only
-lock,design,bench,coverage,mutants`` and the default draw of mutants:
+The latest results come from the whole sign-off runs ps07 (partition) and
+ts06 (top) in ``runs/``, with the default draw of mutants:
 
-====================  ======  ==========================================================================
-Run                   Result  Figure or failure
-====================  ======  ==========================================================================
-``workload``          pass    ``weights_per_lane_cycle`` 2.599, no decode bubble
-``latency``           pass    ``west_east_cycles`` 14, the 160 east beats at the same cycles on every
-                              partition
-``table``             pass    ``table_ready_cycles`` 272
-``bist``              pass    ``bist_cycles`` 2602
-``bist_refused``      pass
-``short``             pass
-``unbalanced``        pass
-``errors``            pass
-``config``            pass
-``reset``             pass
-``backpressure``      pass
-``random +seed=1``    pass
-====================  ======  ==========================================================================
+============================  ======  ================================================================
+Run                           Result  Figure or failure
+============================  ======  ================================================================
+``workload``                  pass    ``weights_per_lane_cycle`` 2.599, no decode bubble
+``latency``                   pass    ``west_east_cycles`` 14, the 160 east beats at the same cycles on
+                                      every partition; ``table_ready_cycles`` 272; every beat of
+                                      ``timing`` at its cycle (12 to 75 after the first payload beat)
+``bist``                      pass    ``bist_cycles`` 2602, and a start refused with type 8'h03
+``short``                     pass
+``errors``                    pass
+``reset``                     pass
+``stalls +seed=1``            pass
+``bist_fault``, five runs     pass    each result flags exactly the faulty macro, or all 64, after
+                                      2,602 cycles
+============================  ======  ================================================================
 
 ======================  ======================  ======================  ====
 Measure                 ``wdec_partition``      ``auklet_wdec``         Bar
 ======================  ======================  ======================  ====
-lines                   99.31% (722 of 727)     99.55% (1117 of 1122)   90%
-branches                99.68% (315 of 316)     99.79% (486 of 487)     90%
-mutants, all            27 of 30                27 of 30                26
-mutants, control logic  15 of 20                16 of 20                14
+lines                   99.31% (724 of 729)     99.56% (1119 of 1124)               90%
+branches                99.69% (317 of 318)     99.80% (488 of 489)            90%
+mutants, all            28 of 30                27 of 30                26
+mutants, control logic  15 of 20                17 of 20                14
 ======================  ======================  ======================  ====
 
-With the earlier ``latency`` and ``errors`` cases the same draws caught 26 of
-30 in the partition (15 of 20 control) and 24 of 30 at the top (15 of 20
-control).
+Against the bench before the ``bist_fault`` runs and the ``timing`` case, the
+same draws caught 27 of 30 (15 of 20 control) in the partition and 27 of 30
+(16 of 20 control) at the top. The ``timing`` case catches partition mutant
+21, and the ``bist_fault`` runs catch top mutant 96 (the end of the
+sequencer's flush count stuck at 0, which left the result at its reset value
+of 0, as good macros give).
 
-The twelve runs together take about 3 seconds of simulation once the bench
+The twelve runs together take about 5 seconds of simulation once the bench
 is built. The sign-off command's gate-level check runs the same twelve runs
 on the synthesized and the final netlist of each level, from random and
-all-ones start states (runs ps06 and ts04 in ``runs/``).
+all-ones start states (runs ps07 and ts06 in ``runs/``).

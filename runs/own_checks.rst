@@ -5,6 +5,20 @@ These are the checks that ``make signoff`` runs after the sign-off command on
 each level. Each check prints one ``pass`` or ``FAIL`` line an item and fails
 when an input is missing or a report cannot be read.
 
+Layout of the sign-off runs ps07 and ts06
+-----------------------------------------
+
+ps07 and ts06 judged the same layout as ps06 and ts05, so the checks below
+were run again on it after ts06 (``make check-scan-final check-reset-x-final
+check-flat-timing check-macro-slack check-vt-share-final
+check-floorplan-final check-ir-bist``), with ps07's parasitics for the macro
+check and both runs' parasitics for flat timing. Every check passed, and
+every figure of the table below came out the same, except three flat timing
+figures that moved by less than 1 ps: setup at FF +231.0 ps (+230.7), setup in
+shift +1953.6 ps (+1954.5) and hold at SS +24.9 ps (+25.0).
+``make report-clock-insertion`` ran on the same build, and
+``doc/integration.rst`` gives its figures.
+
 Layout of the sign-off runs ps05, ps06, ts04 and ts05
 -----------------------------------------------------
 

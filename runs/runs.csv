@@ -39,3 +39,6 @@ ts04,2026-12-25,auklet_wdec,whole sign-off on tr06 (SIGNOFF PASS: 29 passed),+23
 ps06,2026-12-25,wdec_partition,whole sign-off on pr07 with the bench of b01f920 (SIGNOFF PASS: 27 passed),+23.9,0,+9.7,0,0,10716,aa6548b
 ts05,2026-12-26,auklet_wdec,whole sign-off on tr06 repeated (SIGNOFF PASS: 29 passed),+23.2,0,+10.7,0,0,144510 (die),aa6548b
 cs01,2026-12-26,both,make signoff from a clean clone (both SIGNOFF PASS; own checks pass),+23.2,0,+9.7,0,0,144510 (die),2ba85e4
+eq01,2026-12-26,wdec_partition,equivalence of the lane count guard with the signed-off netlist (equal; synthesis byte for byte the same),,,,,,10716,0594e1c
+ps07,2026-12-26,wdec_partition,whole sign-off on pr07 with the outline goal and the bist_fault runs (SIGNOFF PASS: 28 passed),+23.9,0,+9.7,0,0,10716,0594e1c
+ts06,2026-12-26,auklet_wdec,whole sign-off on tr06 with the outline goal and the bist_fault runs (SIGNOFF PASS: 29 passed),+23.2,0,+10.7,0,0,144510 (die),0594e1c

@@ -12,7 +12,7 @@ auklet_wdec,exceptions,8
 auklet_wdec,hold_slack_ns,0.010706
 auklet_wdec,max_delays_ns,0.909
 auklet_wdec,period_ns,0.909
-auklet_wdec,power_mw,369.652
+auklet_wdec,power_mw,369.655
 auklet_wdec,setup_slack_ns,0.023202
 auklet_wdec,synth_cells,26300
 auklet_wdec,timed_endpoints,53798
@@ -29,7 +29,7 @@ wdec_partition,excepted_endpoints,0
 wdec_partition,exceptions,4
 wdec_partition,hold_slack_ns,0.009727
 wdec_partition,period_ns,0.909
-wdec_partition,power_mw,44.1296
+wdec_partition,power_mw,44.1299
 wdec_partition,setup_slack_ns,0.023866
 wdec_partition,synth_cells,48994
 wdec_partition,timed_endpoints,46941
