@@ -71,5 +71,5 @@ handoff: partition_final top_final $(TOP_VIEWS)
 	cp $(PART)/final.v $(HANDOFF)/wdec_partition/wdec_partition.v
 	cp $(PART)/final.spef $(HANDOFF)/wdec_partition/wdec_partition.spef
 	cp constraints/wdec_partition.sdc constraints/wdec_partition.*.sdc $(HANDOFF)/wdec_partition/
-	cp doc/scan_map.rst doc/interface.rst $(HANDOFF)/
+	cp doc/scan_map.rst doc/interface.rst doc/integration.rst $(HANDOFF)/
 .PHONY: handoff

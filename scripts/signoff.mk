@@ -12,6 +12,13 @@ check-flat-timing:
 check-ir-bist:
 	$(OWN_TCL) scripts/check_ir_bist.tcl
 
+# clock insertion delay to the port registers of both levels, one corner a session
+CLOCK_CORNERS ?= SS FF
+report-clock-insertion:
+	status=0; for corner in $(CLOCK_CORNERS); do \
+		CLOCK_CORNER=$$corner $(OWN_TCL) scripts/clock_insertion.tcl || status=1; \
+	done; exit $$status
+
 check-vt-share-final:
 	CHECK_DEF_wdec_partition=$(PART)/final.def CHECK_DEF_auklet_wdec=$(TOP)/final.def \
 	FLOW_PARTITION_LEF=$(PART)/final.lef ./scripts/check_vt_share.tcl
@@ -63,5 +70,5 @@ signoff:
 	cat $(SIGNOFF_LOGS)/summary.txt; \
 	exit $$status
 
-.PHONY: check-flat-timing check-ir-bist check-vt-share-final check-floorplan-final check-scan-final \
+.PHONY: check-flat-timing check-ir-bist report-clock-insertion check-vt-share-final check-floorplan-final check-scan-final \
 	check-reset-x-final check-own-faults signoff-build signoff-partition signoff-top signoff
