@@ -129,7 +129,7 @@ Run                         Cases               Stimulus and checks beyond the c
                                                 cycles, then random; then config and short with a gap of 1
                                                 to 4 cycles before a quarter of the west beats, random data
                                                 on idle cycles, east ready at 60% and status ready at 50%
-``+test=bist_fault``        bist_fault         five runs, each with one kind of macro fault (Memory faults)
+``+test=bist_fault``        bist_fault          five runs, each with one kind of macro fault (Memory faults)
 ==========================  ==================  ============================================================
 
 While its east outputs are held in ``stalls`` the headers of a held partition keep arriving until its

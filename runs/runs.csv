@@ -42,3 +42,4 @@ cs01,2026-12-26,both,make signoff from a clean clone (both SIGNOFF PASS; own che
 eq01,2026-12-26,wdec_partition,equivalence of the lane count guard with the signed-off netlist (equal; synthesis byte for byte the same),,,,,,10716,0594e1c
 ps07,2026-12-26,wdec_partition,whole sign-off on pr07 with the outline goal and the bist_fault runs (SIGNOFF PASS: 28 passed),+23.9,0,+9.7,0,0,10716,0594e1c
 ts06,2026-12-26,auklet_wdec,whole sign-off on tr06 with the outline goal and the bist_fault runs (SIGNOFF PASS: 29 passed),+23.2,0,+10.7,0,0,144510 (die),0594e1c
+ci02,2026-12-26,both,.ci/run on a clean clone with the parts side by side (exit 0 in 28 min; 70 min before),,,,,,,69e6b6c

@@ -1,0 +1,120 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 hands Auklet-WDEC to NPU integration. It is the commit that
+brings these notes, and its views are written by ``make handoff``
+(:doc:`integration`, Hand-off views). A clean clone of it is rebuilt and
+signed off again by ``make signoff`` and by the release run of the sign-off
+command at both levels (runs cs02 and rl01 in ``runs/``).
+
+The RTL is that of commit ``d7ae9fa`` with one guard added in ``0594e1c`` (elaboration stops for a lane count other than four), which leaves
+the netlists byte for byte unchanged (run eq01). The layouts of both levels
+were built from the scripts of commit ``939c1cb`` (partition flow of
+``6531dcc``) and are rebuilt byte for byte by ``make signoff`` from a clean
+checkout.
+
+Sign-off
+~~~~~~~~
+
+Both levels give SIGNOFF PASS with the sign-off command 1.6d and the limits
+that include the frozen outline as a goal on die area.
+
+==================  =====================  ===================  =========================
+Level               Run                    Verdict              Checks
+==================  =====================  ===================  =========================
+``wdec_partition``  ps07                   SIGNOFF PASS         28 passed, 6 not applicable
+``auklet_wdec``     ts06                   SIGNOFF PASS         29 passed, 5 not applicable
+==================  =====================  ===================  =========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 36
+
+   * - Figure
+     - Limit
+     - Measured
+   * - die area
+     - 14,890 um2 partition, 144,510 um2 top
+     - 14,889 um2 and 144,510 um2
+   * - setup, func and bist, SS
+     - >= 0
+     - +23.9 ps partition, +23.2 ps top
+   * - hold, every mode, SS and FF
+     - >= 0
+     - +9.7 ps partition, +10.7 ps top
+   * - static IR drop, functional
+     - 1% partition, 2% top
+     - 0.77% partition, 1.59% (VDD) and 1.73% (VSS) top
+   * - power, functional workload, TT
+     - none
+     - 44.13 mW partition, 369.65 mW top
+   * - coverage, lines and branches
+     - >= 90%
+     - 99.3% and 99.7% partition, 99.6% and 99.8% top
+   * - mutants caught, all and control logic
+     - 26 of 30, 14 of 20
+     - 28 and 15 partition, 27 and 17 top
+   * - weights per lane per cycle
+     - >= 2.5
+     - 2.599
+   * - west to east latency, table resident
+     - <= 17 cycles
+     - 14
+   * - table usable after its header
+     - <= 300 cycles
+     - 272
+   * - BIST, March C- on all 64 macros
+     - <= 3,200 cycles
+     - 2,602
+
+Own checks
+~~~~~~~~~~
+
+The project's own checks ran on the same build after ps07 and ts06 and
+passed:
+
+=============================================  ==========================================================
+Check                                          Result
+=============================================  ==========================================================
+flat timing across both levels                 +23.8 ps setup (SS), +9.7 ps hold (FF)
+macro to register, register to macro (func)    +119.0 ps and +99.4 ps, at least 90 ps
+SLVT share of cells                            13.5%, at most 25%
+static IR drop in BIST                         0.50% and 0.82% partition, 0.58% and 0.62% top
+scan chains                                    5 a partition (1,516 flops at most), 8 top chains (914),
+                                               all flushed
+reset X check                                  no unknown control output after reset, both levels
+floorplan and scan targets                     utilization 65.2% (64% +/- 3), every item passes
+=============================================  ==========================================================
+
+Changes since the first signed-off build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The table macro is simulated by the bench's own model, which can hold a
+  stuck-at, transition or coupling fault. Five runs show that the BIST result
+  packet flags exactly the faulty macro, or all 64, and the fail path is no
+  longer excluded from coverage.
+* The ``timing`` case fixes every east beat of a fully determined block to
+  the cycle that the specification derives (Block timing). The partition's
+  mutant draw now catches 28 of 30.
+* The outline is a goal in both levels' limits.
+* CI runs its parts side by side, 28 minutes in place of 70 (run ci02).
+* ``doc/integration.rst`` gives the integration notes, and ``make handoff``
+  copies it with the views.
+
+Open items
+~~~~~~~~~~
+
+Nothing is open in ``signoff/pending``. These weaknesses stay listed:
+
+* Register to macro paths keep +99.4 ps on sign-off's extraction but +90.6 ps
+  on the flow's own, which the flow repairs against. Both rest on the macro's
+  typical-only view and are estimates.
+* Mutant survivors: 2 of 30 and 5 of 20 in control logic in the partition,
+  3 of 30 and 3 of 20 at the top. None of them moves an east beat, and each one's
+  cause is given in :doc:`verification`.
+* The partition is built and tested for ``LANES`` = 4 alone.
+* The bench runs in two states only, scan capture is not a timed mode, and no
+  test patterns were produced. Only the static drop was analysed.
