@@ -13,8 +13,9 @@ Every figure names its run. ps07 and ts06 are the whole sign-off runs of the
 partition and the top (``runs/``). The own checks and
 ``report-clock-insertion`` (``scripts/clock_insertion.tcl``, run by ``make
 report-clock-insertion``) ran on the same build after them. That build is
-rebuilt byte for byte from a clean checkout of the release
-(:doc:`release_notes`).
+rebuilt byte for byte from a clean checkout of the release, and the views
+listed below are those that ``make handoff`` wrote there (runs cs02 and ho01,
+:doc:`release_notes`).
 
 Hand-off views
 --------------

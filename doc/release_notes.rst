@@ -8,7 +8,10 @@ Release 1.0 hands Auklet-WDEC to NPU integration. It is the commit that
 brings these notes, and its views are written by ``make handoff``
 (:doc:`integration`, Hand-off views). A clean clone of it is rebuilt and
 signed off again by ``make signoff`` and by the release run of the sign-off
-command at both levels (runs cs02 and rl01 in ``runs/``).
+command at both levels. For commit ``f3ae6a1``, ``make signoff`` from a clean
+clone passed every step in 47 minutes and rebuilt both layouts byte for byte
+(run cs02), ``make handoff`` wrote the views (run ho01), and ``signoff run
+--release`` gave SIGNOFF PASS at both levels with nothing open (run rl01).
 
 The RTL is that of commit ``d7ae9fa`` with one guard added in ``0594e1c`` (elaboration stops for a lane count other than four), which leaves
 the netlists byte for byte unchanged (run eq01). The layouts of both levels
@@ -25,8 +28,8 @@ that include the frozen outline as a goal on die area.
 ==================  =====================  ===================  =========================
 Level               Run                    Verdict              Checks
 ==================  =====================  ===================  =========================
-``wdec_partition``  ps07                   SIGNOFF PASS         28 passed, 6 not applicable
-``auklet_wdec``     ts06                   SIGNOFF PASS         29 passed, 5 not applicable
+``wdec_partition``  ps07, rl01 (release)   SIGNOFF PASS         28 passed, 6 not applicable
+``auklet_wdec``     ts06, rl01 (release)   SIGNOFF PASS         29 passed, 5 not applicable
 ==================  =====================  ===================  =========================
 
 .. list-table::

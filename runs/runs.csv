@@ -43,3 +43,6 @@ eq01,2026-12-26,wdec_partition,equivalence of the lane count guard with the sign
 ps07,2026-12-26,wdec_partition,whole sign-off on pr07 with the outline goal and the bist_fault runs (SIGNOFF PASS: 28 passed),+23.9,0,+9.7,0,0,10716,0594e1c
 ts06,2026-12-26,auklet_wdec,whole sign-off on tr06 with the outline goal and the bist_fault runs (SIGNOFF PASS: 29 passed),+23.2,0,+10.7,0,0,144510 (die),0594e1c
 ci02,2026-12-26,both,.ci/run on a clean clone with the parts side by side (exit 0 in 28 min; 70 min before),,,,,,,69e6b6c
+cs02,2026-12-26,both,make signoff from a clean clone of the release (both SIGNOFF PASS; own checks pass; layouts byte for byte),+23.2,0,+9.7,0,0,144510 (die),f3ae6a1
+ho01,2026-12-26,both,make handoff from the clean build of cs02 (25 files),,,,,,,f3ae6a1
+rl01,2026-12-26,both,signoff run --release at both levels (SIGNOFF PASS: 28 and 29 passed; nothing open),+23.2,0,+9.7,0,0,144510 (die),f3ae6a1
