@@ -226,8 +226,9 @@ Not yet built
 ~~~~~~~~~~~~~
 
 The lane count is 4, and the model and the RTL handle C = 8 chunks alone
-(:doc:`spec`, Parameters). The cases below belong to other lane counts and
-are planned, not run.
+(:doc:`spec`, Parameters), so elaboration of the partition stops for any
+other lane count. The cases below belong to other lane counts and are
+planned, not run.
 
 * ``LANES`` = 2 (C = 4): chunk 0 holds exactly 16 bits before a round and
   its next four codes are 8 bits each. The refill per round of C pairs must
