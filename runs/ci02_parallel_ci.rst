@@ -34,3 +34,7 @@ groups take most of the time, and they run at the pinned thread count. A
 first version of the split ran the flows in separate make calls, which redid
 finished stages on a half-built tree and took 38 minutes; the flows now run in
 the one make, and the top waits for the partition's final views.
+
+A second run on a clean clone of 69bc436, after the release records, passed
+in 30 minutes 34 seconds (exit 0), with the top's function checks at 13
+minutes and the partition's layout checks again at 20.

@@ -46,3 +46,4 @@ ci02,2026-12-26,both,.ci/run on a clean clone with the parts side by side (exit 
 cs02,2026-12-26,both,make signoff from a clean clone of the release (both SIGNOFF PASS; own checks pass; layouts byte for byte),+23.2,0,+9.7,0,0,144510 (die),f3ae6a1
 ho01,2026-12-26,both,make handoff from the clean build of cs02 (25 files),,,,,,,f3ae6a1
 rl01,2026-12-26,both,signoff run --release at both levels (SIGNOFF PASS: 28 and 29 passed; nothing open),+23.2,0,+9.7,0,0,144510 (die),f3ae6a1
+ci03,2026-12-26,both,.ci/run on a clean clone after the release records (exit 0 in 31 min),,,,,,,69bc436
