@@ -69,3 +69,19 @@ $(TOP)/final_typical.lib $(TOP)/final_fast.lib: $(TOP)/final_%.lib: $(call stamp
 	FLOW_PARTITION_LEF=$(PART)/final.lef FLOW_PARTITION_LIB=$(PART)/final_$*.lib \
 	FLOW_VIEW_SPEF=$(TOP)/final.spef FLOW_VIEW_LIB=$@ FLOW_HOOKS=$(HOOKS) \
 		$(PNR) flow/views.tcl > $(TOP)/logs/8_views_$*.log 2>&1 || { tail -40 $(TOP)/logs/8_views_$*.log; exit 1; }
+
+# timing views for scan shift, one corner a session, the top's over the partition's of the same corner
+shift_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+PART_SHIFT_VIEWS := $(addprefix $(PART)/final_shift_,slow.lib typical.lib fast.lib)
+TOP_SHIFT_VIEWS := $(addprefix $(TOP)/final_shift_,slow.lib typical.lib fast.lib)
+$(PART_SHIFT_VIEWS): $(PART)/final_shift_%.lib: $(call stamps,$(PART)/6_final.odb $(PART)/final.spef flow/views_shift.tcl $(PART_SETTINGS) constraints/wdec_partition.sdc constraints/wdec_partition.shift.sdc)
+	SDC_TIMING_VIEW=1 FLOW_LEVEL=wdec_partition FLOW_IN=$(PART)/6_final.odb FLOW_CORNER=$(call shift_corner,$*) FLOW_SDC=constraints/wdec_partition.shift.sdc \
+	FLOW_VIEW_SPEF=$(PART)/final.spef FLOW_VIEW_LIB=$@ FLOW_LIBERTY_COPIES=$(PART)/shift_liberty \
+		$(PNR) flow/views_shift.tcl > $(PART)/logs/9_shift_views_$*.log 2>&1 || { tail -40 $(PART)/logs/9_shift_views_$*.log; exit 1; }
+$(TOP_SHIFT_VIEWS): $(TOP)/final_shift_%.lib: $(call stamps,$(TOP)/6_final.odb $(TOP)/final.spef flow/views_shift.tcl flow/auklet_wdec.settings.tcl constraints/auklet_wdec.sdc constraints/auklet_wdec.shift.sdc $(PART)/final_shift_%.lib)
+	SDC_TIMING_VIEW=1 FLOW_LEVEL=auklet_wdec FLOW_IN=$(TOP)/6_final.odb FLOW_CORNER=$(call shift_corner,$*) FLOW_SDC=constraints/auklet_wdec.shift.sdc \
+	FLOW_PARTITION_LEF=$(PART)/final.lef FLOW_PARTITION_LIB=$(PART)/final_shift_$*.lib \
+	FLOW_VIEW_SPEF=$(TOP)/final.spef FLOW_VIEW_LIB=$@ FLOW_LIBERTY_COPIES=$(TOP)/shift_liberty \
+		$(PNR) flow/views_shift.tcl > $(TOP)/logs/9_shift_views_$*.log 2>&1 || { tail -40 $(TOP)/logs/9_shift_views_$*.log; exit 1; }
+shift_views: $(PART_SHIFT_VIEWS) $(TOP_SHIFT_VIEWS)
+.PHONY: shift_views
