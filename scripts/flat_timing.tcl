@@ -233,4 +233,9 @@ foreach {check side} {setup max hold min} {
         incr failed
     }
 }
+
+# a further report of the caller's, from this session
+if {[info exists ::env(FLAT_REPORT_TCL)]} {
+    source $::env(FLAT_REPORT_TCL)
+}
 exit [expr {$failed > 0}]
