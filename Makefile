@@ -38,6 +38,7 @@ include scripts/dft.mk
 include scripts/signoff.mk
 include scripts/ci.mk
 include scripts/views.mk
+include scripts/handoff.mk
 
 synth: $(PART)/synth.v $(TOP)/synth.v
 partition: $(PART)/3_3_place.def $(PART)/wdec_partition.lef $(addprefix $(PART)/wdec_partition_,slow.lib typical.lib fast.lib)
@@ -52,25 +53,3 @@ clean:
 # the small picture at the head of the README
 doc/images/auklet_wdec_small.png: doc/images/auklet_wdec_routed.png
 	convert $< -resize 400x $@
-
-# hand-off to chip integration: layout, abstracts, timing models, netlists, parasitics,
-# constraints by mode and the chain and BIST map
-HANDOFF := $(BUILD)/handoff
-TOP_VIEWS := $(TOP)/final.lef $(addprefix $(TOP)/final_,slow.lib typical.lib fast.lib)
-handoff: partition_final top_final $(TOP_VIEWS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/wdec_partition
-	cp $(TOP)/final.gds $(HANDOFF)/auklet_wdec.gds
-	cp $(TOP)/final.lef $(HANDOFF)/auklet_wdec.lef
-	for corner in slow typical fast; do cp $(TOP)/final_$$corner.lib $(HANDOFF)/auklet_wdec_$$corner.lib; done
-	cp $(TOP)/final.v $(HANDOFF)/auklet_wdec.v
-	cp $(TOP)/final.spef $(HANDOFF)/auklet_wdec.spef
-	cp constraints/auklet_wdec.sdc constraints/auklet_wdec.*.sdc $(HANDOFF)/
-	cp $(PART)/final.gds $(HANDOFF)/wdec_partition/wdec_partition.gds
-	cp $(PART)/final.lef $(HANDOFF)/wdec_partition/wdec_partition.lef
-	for corner in slow typical fast; do cp $(PART)/final_$$corner.lib $(HANDOFF)/wdec_partition/wdec_partition_$$corner.lib; done
-	cp $(PART)/final.v $(HANDOFF)/wdec_partition/wdec_partition.v
-	cp $(PART)/final.spef $(HANDOFF)/wdec_partition/wdec_partition.spef
-	cp constraints/wdec_partition.sdc constraints/wdec_partition.*.sdc $(HANDOFF)/wdec_partition/
-	cp doc/scan_map.rst doc/interface.rst doc/integration.rst $(HANDOFF)/
-.PHONY: handoff

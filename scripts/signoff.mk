@@ -52,7 +52,7 @@ signoff-top:
 	signoff run signoff/auklet_wdec.toml --record
 
 SIGNOFF_STEPS := signoff-build signoff-partition signoff-top check-scan-final check-reset-x-final \
-	check-flat-timing check-macro-slack check-vt-share-final check-floorplan-final check-ir-bist
+	check-flat-timing check-macro-slack check-vt-share-final check-floorplan-final check-ir-bist check-handoff
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
