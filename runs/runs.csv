@@ -47,3 +47,5 @@ cs02,2026-12-26,both,make signoff from a clean clone of the release (both SIGNOF
 ho01,2026-12-26,both,make handoff from the clean build of cs02 (25 files),,,,,,,f3ae6a1
 rl01,2026-12-26,both,signoff run --release at both levels (SIGNOFF PASS: 28 and 29 passed; nothing open),+23.2,0,+9.7,0,0,144510 (die),f3ae6a1
 ci03,2026-12-26,both,.ci/run on a clean clone after the release records (exit 0 in 31 min),,,,,,,69bc436
+sv01,2026-12-26,both,shift views at SS TT FF and the top's shift timing through them against flat timing (within 2.0 ps at the partition pins),,,,,,,e9750c1
+hs01,2026-12-26,both,hand-off constraints checked against the project's (132 timed group checks within 0.354 ps; both planted faults caught),,,,,,,a6509ed
