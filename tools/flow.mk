@@ -67,7 +67,7 @@ $(BUILD)/%/eqcheck.pass: $(call stamps,tools/eqcheck.sh) $(BUILD)/%/final.v
 
 # tools that the machine must provide
 check-tools:
-	@for command in gatesyn laypnr eqcheck poppy openroad sta klayout signoff; do \
+	@for command in gatesyn laypnr eqcheck poppy openroad sta sby klayout signoff; do \
 		command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
 	done
 .PHONY: check-tools
