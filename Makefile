@@ -39,6 +39,7 @@ include scripts/signoff.mk
 include scripts/ci.mk
 include scripts/views.mk
 include scripts/handoff.mk
+include formal/formal.mk
 
 synth: $(PART)/synth.v $(TOP)/synth.v
 partition: $(PART)/3_3_place.def $(PART)/wdec_partition.lef $(addprefix $(PART)/wdec_partition_,slow.lib typical.lib fast.lib)

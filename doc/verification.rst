@@ -283,8 +283,9 @@ selects with a negative offset, which Verilator reads wrongly, so that every
 run hung on a netlist while the RTL passed. The module now reads the same
 from RTL and netlist, and its mutants are judged with the others.
 
-A mutant that survives is answered with a stronger check or a new case, never
-with an RTL change. The BIST port and time checks, the rate goal of
+A mutant that survives is answered with a stronger check, a new case or a
+proof that no input makes it differ, never with an RTL change. The BIST port
+and time checks, the rate goal of
 ``workload`` and the cases of N = 0 were added for that reason: they catch a
 BIST run that starts while a table is still being built, a March C- that is
 cut short and a lane that takes fewer symbols a read, none of which changes a
@@ -308,7 +309,8 @@ survivor was run again through the runs of the earlier bench on the mutant
 netlist of its draw, with a copy of the bench that prints the cycle of every
 east beat, and the beats were compared with those of the unmutated design.
 None of them moves a beat. Causes marked "by reading" were found from the RTL
-and not proved.
+and not proved. Those marked "proved" hold for every input under the
+assumptions of Formal proofs.
 
 =========  ==========================================================  ===========================================================
 Level      Survivor                                                    Effect and cause
@@ -336,13 +338,17 @@ top        ``wdec_part_input``: reset value of ``pending`` (9)         not obser
                                                                        cycle after reset, before a beat can arrive
 top        ``wdec_west_in``: reset value of an entry's data (22)       not observable: an entry is read only while it holds a beat,
                                                                        and the beat's transfer writes the entry
-top        ``wdec_context``: bit 4 of ``held_taken`` stuck at 0 (29)   feeds only the report branch at ``wdec_context.v`` line 459,
-                                                                       which no run reaches (see below)
+top        ``wdec_context``: bit 4 of ``held_taken`` stuck at 0 (29)   proved equivalent: it feeds only the report branch at
+                                                                       ``wdec_context.v`` line 459, which no input reaches
 top        ``wdec_table_builder``: reset of ``step2`` in partition 1   no beat moves; by reading, ``step2`` takes ``step1``, which
            removed (92; control)                                       the reset clears, and the partition's reset lasts more than
                                                                        two cycles with the builder's hold (``bist_en``) at 0
-top        ``wdec_context``: ``~grant_last`` stuck at 1 in             no beat moves; not analysed further
-           ``ready_next`` (101; control)
+top        ``wdec_context``: ``~grant_last`` stuck at 1 in             proved equivalent. After the last grant of its block the
+           ``ready_next`` (101; control)                               context keeps ``ready``, and so its report, until it leaves
+                                                                       the block. The router then drops the rest of the block or
+                                                                       stands one or two blocks on. It reads the report only of a
+                                                                       context in its own block, and it cannot come round to the
+                                                                       block again while the context holds the block's slot
 top        ``wdec_table_builder``: a stage's valid held at 1 while     no beat moves; by reading, it acts only while BIST holds
            the builder holds (103; control)                            the builder, which is then idle. When the run ends, one
                                                                        stale entry passes the last stages: the last build's entry
@@ -351,10 +357,114 @@ top        ``wdec_table_builder``: a stage's valid held at 1 while     no beat m
 =========  ==========================================================  ===========================================================
 
 One branch is not reached by any run: the report branch of ``wdec_context.v``
-line 459, a finished pair reported without the early report. It appears to be
-unreachable. Until the last round of its block is granted, a context that
-has not reported holds no bits of finished pairs, and a pair that it completes while it waits is
-reported early by the decode that completes it. The branch is left counted.
+line 459, a finished pair reported without the early report. A proof shows
+that no input reaches it (Formal proofs). Until the last round of its block
+is granted, a context that has not reported holds no bits of finished pairs,
+and a pair that it completes while it waits is reported early by the decode
+that completes it. The branch is left counted, so branch coverage stays below
+100%.
+
+Formal proofs
+~~~~~~~~~~~~~
+
+Mutants 101 and 29 of the top's draw and the branch at line 459 are settled by
+proofs in ``formal/``, which SymbiYosys runs through the target
+``check-formal`` of ``formal/formal.mk``. The target writes each mutant from
+``rtl/wdec_context.v`` into ``build/formal/`` as a renamed copy with the one
+change of the sign-off's draw, and stops if that change does not apply exactly
+once.
+
+The model holds the RTL of one context and of the word router, connected as in
+the partition. The context stands at the chunk where each mutant was drawn,
+chunk 5 (lane 2, context 1) for mutant 101 and chunk 1 (lane 0, context 1) for
+mutant 29, and the branch is proved at both. The lane's clock gate is modelled
+with its latch, so the context sees only the cycles in which the partition
+holds a block, is in reset or is in test mode. Everything else that reaches
+the two modules is a free input, limited only by the assumptions below. These
+inputs are the header table, the payload buffer, the reports and blocks of the
+other seven contexts, the table's read data and the packer's pops. The model
+starts in reset, and resets may come again at any time.
+
+===========================================================  =================================================
+Assumption                                                   Reason
+===========================================================  =================================================
+no slot is valid in the cycle after a reset                  ``wdec_header`` resets with the router and lanes
+a valid slot stays valid until the router and this context   :doc:`spec` (Blocks in flight), ``block_finished``
+are one or two blocks past its block                         of ``wdec_header``
+while a slot stays valid, its index, N, L, flags, word       a header is written only into a free slot, after
+counts and symbol counts do not change                       a token that needs the slot free
+a valid slot holds a block of its own parity                 ``wdec_header`` writes the slot of the parity
+in a valid slot, the empty flag is set exactly when N = 0,   the counts that ``wdec_header`` derives from N
+N = 0 gives no symbol, and a chunk holds 2 ((P - 1) div 8)
+symbols and 0, 1 or 2 more
+the context decodes in every second cycle of its lane clock  :doc:`spec` (Context), the phase of ``wdec_lane``
+read data is valid only in the decode cycle after the        :doc:`spec` (Context), ``read_valid`` of
+context's own issue                                          ``wdec_lane``
+===========================================================  =================================================
+
+A mutant proof holds two copies of the model on the same inputs, one with the
+mutant context, and compares in both phases of every clock cycle from the
+first reset edge: the router's grants, block, pops, word valid and standby
+flags and length error, every word that is valid or on standby, and the
+context's window, issue, parity, block, queue head and overrun. The context's
+report, need and took go only to the router, so the router's outputs stand
+for them. The branch proof asserts on one copy that the branch condition never
+holds.
+
+Both close by k-induction with lemmas that are asserted and proved with them.
+For mutant 101 every register of the two copies is equal but ``ready`` and the
+early report's need and base. Where ``ready`` differs, the context is in its
+block with every round granted, and the router is in one of the three places
+of the survivor table. For the branch, the context's block and a round 0
+granted ahead keep their slots, no grant comes after the last, and a context
+that waits for a grant holds no finished pair that it has not reported.
+Mutant 29's proof asserts the branch as well, and every register equal.
+
+A proof is shown to fail when it is weakened, and each such run must fail for
+``check-formal`` to pass. Its counterexample comes from bounded model checking.
+Steps count clock phases, two a cycle.
+
+================  =====================================================  ==============================================
+Task              Change                                                 Counterexample
+================  =====================================================  ==============================================
+``ports101``      the context's report, need and took are compared too   report differs after the last grant (step 11)
+``open101``       the slot rule is dropped, and the stream is narrowed   the router comes round to the held block four
+                  to blocks without payload and contexts that have       blocks on, and only the mutant reports for it,
+                  reported                                               so the grants differ (step 19)
+``open29``        the counts derived from N are dropped                  an empty flag on a block with pairs lets a
+                                                                         grant follow the last one, the branch is
+                                                                         taken and the pops differ (step 13)
+``open_branch``   the counts derived from N are dropped                  the branch is taken (step 9)
+================  =====================================================  ==============================================
+
+Cover runs show that the mutant's ``ready`` does differ, with the router at
+each of its three places, and that a waiting context assembles pairs and
+reports them early. A proof that ends undecided or runs out of time (1,800
+seconds a task) fails the target, and so does a cover that is not reached.
+
+The figures below come from one run of ``check-formal`` at four threads, which
+took 12 minutes 4 seconds. The bounded check of ``open101`` takes most of it,
+and its time varies from run to run (623 seconds in an earlier run of the same
+model).
+
+================  ===================================================  ========  ========
+Task              Method                                               Result    Time (s)
+================  ===================================================  ========  ========
+``miter101``      k-induction over 3 steps, chunk 5                    pass      227
+``miter29``       k-induction over 10 steps, chunk 1, with the branch  pass      262
+``branch5``       k-induction over 10 steps, chunk 5                   pass      27
+``reach101``      four covers, reached by step 15                      pass      26
+``reach_branch``  two covers, reached at step 9                        pass      28
+``ports101``      bounded model check                                  fail      139
+``open101``       bounded model check                                  fail      723
+``open29``        bounded model check                                  fail      132
+``open_branch``   bounded model check                                  fail      116
+================  ===================================================  ========  ========
+
+The assumptions are taken from ``wdec_header`` and ``wdec_lane`` by reading
+and are not proved on those modules, and each mutant is proved at the chunk of
+its own draw. The sign-off command counts only the mutants that its own proofs
+settle, so both remain survivors in its figures.
 
 Results
 -------

@@ -45,6 +45,9 @@ ci-partition-layout: ci-partition-final
 ci-top-layout ci-floorplan: ci-partition-final ci-top-final
 ci-equivalence: ci-partition-final ci-top-final .WAIT $(PART)/eqcheck.pass $(TOP)/eqcheck.pass
 
+# proofs of the context's surviving mutants and its unreached branch
+ci.formal = $(MAKE) --no-print-directory check-formal
+
 # hand-off constraints against the project's, on the hand-off views
 ci.handoff = python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --out $(CI)/handoff --jobs $(THREADS)
 ci-handoff: ci-partition-final ci-top-final .WAIT handoff
@@ -53,7 +56,7 @@ ci-handoff: ci-partition-final ci-top-final .WAIT handoff
 # Each check logs to its own file and prints one line, with the log's tail when it fails.
 CI_FLOW := partition-place partition-final top-place top-final equivalence
 CI_CHECKS := partition-function top-function partition-early top-early partition-layout top-layout floorplan \
-	handoff
+	handoff formal
 
 $(CI_FLOW:%=ci-%): ci-%:
 	@echo "pass $* (done $$(date +%T))"
@@ -69,6 +72,6 @@ $(CI_CHECKS:%=ci-%): ci-%:
 
 # the longest chain first, so that make gives its stages the free job slots
 ci: ci-partition-layout ci-top-layout ci-top-early ci-equivalence ci-floorplan ci-handoff ci-top-function \
-	ci-partition-function-early
+	ci-partition-function-early ci-formal
 
 .PHONY: ci ci-partition-function-early $(CI_FLOW:%=ci-%) $(CI_CHECKS:%=ci-%)
