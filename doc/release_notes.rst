@@ -1,6 +1,82 @@
 Release notes
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 makes the hand-off views usable outside this project, and
+settles two verification items of release 1.0 by proof. It is the commit
+that brings this section. The RTL, the constraints in ``constraints/``, the
+flow and both layouts are those of release 1.0, and the bench is unchanged.
+
+Layouts
+~~~~~~~
+
+Both layouts are byte for byte those of release 1.0. The table gives the
+SHA-256 of each level's final files in the clean build of release 1.0 (run
+cs02), and ``.ci/run`` on a clean clone of commit ``e031a2f``, whose flow
+is this release's, rebuilt the same bytes (run ci04).
+
+==================  ====================  ====================  ====================
+Level               GDS                   DEF                   netlist
+==================  ====================  ====================  ====================
+``wdec_partition``  ``508f8607a810c07d``  ``821e2584e8b7e54e``  ``7e66a73235e97f7c``
+``auklet_wdec``     ``829f0732502cdfee``  ``c809c1a286f34b00``  ``ab2bad77064e91cc``
+==================  ====================  ====================  ====================
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+* The constraints stand alone. ``make handoff`` writes one file for each
+  level and mode from the project's constraints and the final layout
+  (``scripts/handoff_sdc.py``), with the sign-off helper replaced by a named
+  reference register and the offset of its clock arrival from the mean. The
+  files of release 1.0 sourced that helper and could be read only where the
+  sign-off command is installed.
+* ``make check-handoff`` times the hand-off netlists and SPEF in the stock
+  timer under the hand-off files and under the project's, in every mode at
+  SS and FF, and compares the worst setup and hold of six port groups. They
+  agree within 0.354 ps in all 132 timed group checks, no hand-off session
+  reads the sign-off install, and the check fails on the release 1.0 files
+  and on a budget changed by 10 ps (run hs01).
+* New Liberty views ``LEVEL_shift_slow.lib``, ``_typical`` and ``_fast``
+  time scan shift at both levels, read with the kit's clock gate condition
+  removed so that no gated register is left unclocked. The views of release
+  1.0 serve ``func`` and ``bist``, which need no views of their own. Timing
+  the top in shift through the partition's shift views agrees with flat
+  timing within 2.0 ps at every partition pin (run sv01).
+* ``MANIFEST.txt`` lists every hand-off file with its size and SHA-256, the
+  commit, the build folder and the digest of each final DEF.
+
+:doc:`integration` (Hand-off views, Hand-off constraints, Timing views) gives
+the details.
+
+Verification
+~~~~~~~~~~~~
+
+* Top mutants 101 (``~grant_last`` stuck at 1 in ``ready_next``) and 29 (bit
+  4 of ``held_taken`` stuck at 0) are proved equivalent to the RTL, and the
+  report branch at ``wdec_context.v`` line 459 is proved unreachable, by
+  k-induction on a context and the word router under the header's and the
+  lane's rules. Each proof is shown to fail when an assumption is dropped or
+  the mutant is made observable (``make check-formal``, :doc:`verification`,
+  Formal proofs). The sign-off command counts only its own proofs, so its
+  mutant and coverage figures stay those of release 1.0.
+* CI adds the hand-off check and the proofs to its parts.
+
+Open items
+~~~~~~~~~~
+
+Nothing is open in ``signoff/pending``. The open items of release 1.0 stand,
+with two changes. Of the top's survivors, mutants 29 and 101 are now proved
+equivalent, though the sign-off command still counts them. The branch at
+``wdec_context.v`` line 459 is proved unreachable and stays counted as
+uncovered. The proofs rest on assumptions that were read from
+``wdec_header`` and ``wdec_lane`` and not proved on them, and each mutant is
+proved at the context where it was drawn. The hand-off constraints hold for
+the final layouts of this release only, since their reference registers and
+offsets come from them.
+
 Release 1.0
 -----------
 

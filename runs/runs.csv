@@ -49,3 +49,5 @@ rl01,2026-12-26,both,signoff run --release at both levels (SIGNOFF PASS: 28 and 
 ci03,2026-12-26,both,.ci/run on a clean clone after the release records (exit 0 in 31 min),,,,,,,69bc436
 sv01,2026-12-26,both,shift views at SS TT FF and the top's shift timing through them against flat timing (within 2.0 ps at the partition pins),,,,,,,e9750c1
 hs01,2026-12-26,both,hand-off constraints checked against the project's (132 timed group checks within 0.354 ps; both planted faults caught),,,,,,,a6509ed
+ci04,2026-12-26,both,.ci/run on a clean clone with the hand-off check (exit 0 in 31 min; layouts byte for byte those of release 1.0),,,,,,,e031a2f
+fp01,2026-12-26,wdec_context,make check-formal: proofs of mutants 101 and 29 and of branch 459 pass and the four weakened runs fail (exit 0 in 12.6 min),,,,,,,219b94d
