@@ -5,17 +5,37 @@ Release 1.0.1
 -------------
 
 Release 1.0.1 makes the hand-off views usable outside this project, and
-settles two verification items of release 1.0 by proof. It is the commit
-that brings this section. The RTL, the constraints in ``constraints/``, the
-flow and both layouts are those of release 1.0, and the bench is unchanged.
+settles two verification items of release 1.0 by proof. It is commit
+``40bf8ae``, which brings this section. The RTL, the constraints in
+``constraints/``, the flow and both layouts are those of release 1.0, and the
+bench is unchanged.
+
+A clean clone of ``40bf8ae``, placed beside the locked limits, passed ``make
+signoff`` in 59 minutes with every step, the hand-off check included, and
+rebuilt both layouts byte for byte (run cs03). ``make handoff`` then wrote the
+29 hand-off files and their manifest (run ho02), and ``signoff run
+--release`` gave SIGNOFF PASS at both levels with nothing open, the lock
+check passing (run rl02).
+
+==================  ===========  ===================  ===================================
+Level               Run          Verdict              Checks
+==================  ===========  ===================  ===================================
+``wdec_partition``  cs03, rl02   SIGNOFF PASS         29 passed, 5 not applicable (release)
+``auklet_wdec``     cs03, rl02   SIGNOFF PASS         30 passed, 4 not applicable (release)
+==================  ===========  ===================  ===================================
+
+Every sign-off figure and every own check's figure equals that of release
+1.0 (ps07, ts06, cs02).
 
 Layouts
 ~~~~~~~
 
 Both layouts are byte for byte those of release 1.0. The table gives the
 SHA-256 of each level's final files in the clean build of release 1.0 (run
-cs02), and ``.ci/run`` on a clean clone of commit ``e031a2f``, whose flow
-is this release's, rebuilt the same bytes (run ci04).
+cs02). The clean build of this release (run cs03) and ``.ci/run`` on a
+clean clone of commit ``e031a2f``, whose flow is this release's (run ci04),
+rebuilt the same bytes. The hand-off files that the two releases share have
+the same digests (run ho02).
 
 ==================  ====================  ====================  ====================
 Level               GDS                   DEF                   netlist

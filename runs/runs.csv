@@ -51,3 +51,6 @@ sv01,2026-12-26,both,shift views at SS TT FF and the top's shift timing through 
 hs01,2026-12-26,both,hand-off constraints checked against the project's (132 timed group checks within 0.354 ps; both planted faults caught),,,,,,,a6509ed
 ci04,2026-12-26,both,.ci/run on a clean clone with the hand-off check (exit 0 in 31 min; layouts byte for byte those of release 1.0),,,,,,,e031a2f
 fp01,2026-12-26,wdec_context,make check-formal: proofs of mutants 101 and 29 and of branch 459 pass and the four weakened runs fail (exit 0 in 12.6 min),,,,,,,219b94d
+cs03,2026-12-26,both,make signoff from a clean clone of release 1.0.1 beside the lock (both SIGNOFF PASS; own checks and hand-off check pass; layouts byte for byte),+23.2,0,+9.7,0,0,144510 (die),40bf8ae
+ho02,2026-12-26,both,make handoff from the clean build of cs03 (29 files with manifest),,,,,,,40bf8ae
+rl02,2026-12-26,both,signoff run --release at both levels (SIGNOFF PASS: 29 and 30 passed; lock compared; nothing open),+23.2,0,+9.7,0,0,144510 (die),40bf8ae
