@@ -24,14 +24,14 @@ mode: at most 0.065 ps in setup and 0.354 ps in hold at the partition, and
 top's test ports in ``func`` and ``bist`` (false paths and constants) and the
 hold of ``rst_n`` in ``func`` and ``bist`` at both levels (false path).
 
-=================  =====  ==========================  ==========================
-Level, mode        Corner  Largest difference, setup  Largest difference, hold
-=================  =====  ==========================  ==========================
-partition, each    SS      0.065 ps                    0.354 ps
-partition, each    FF      0.052 ps                    0.353 ps
-top, each          SS      0.021 ps                    0.021 ps
-top, each          FF      0.007 ps                    0.017 ps
-=================  =====  ==========================  ==========================
+================  ======  =========================  ========================
+Level, mode       Corner  Largest difference, setup  Largest difference, hold
+================  ======  =========================  ========================
+partition, each   SS      0.065 ps                   0.354 ps
+partition, each   FF      0.052 ps                   0.353 ps
+top, each         SS      0.021 ps                   0.021 ps
+top, each         FF      0.007 ps                   0.017 ps
+================  ======  =========================  ========================
 
 ``make check-handoff-faults`` then ran the check on two planted faults, on the
 partition in ``func`` at SS, in 3 minutes. Both were caught:

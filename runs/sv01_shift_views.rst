@@ -6,12 +6,12 @@ shift views of both levels at SS, TT and FF, one session a corner, in 20
 seconds, and left every layout file unchanged (scripts of commit e9750c1).
 Each of the six views reads in the stock timer (OpenSTA 3.1.0).
 
-=========  ===============================  ==============  =================
-Level      ``scan_in``                      ``scan_out``    ``rst_n``
-=========  ===============================  ==============  =================
-partition  setup and hold on each of 5      clock to output setup and hold
-top        setup and hold on each of 48     clock to output setup and hold
-=========  ===============================  ==============  =================
+=========  ===============================  ===============  =================
+Level      ``scan_in``                      ``scan_out``     ``rst_n``
+=========  ===============================  ===============  =================
+partition  setup and hold on each of 5      clock to output  setup and hold
+top        setup and hold on each of 48     clock to output  setup and hold
+=========  ===============================  ===============  =================
 
 Against the ``func`` views, the top's shift views add the 48 ``scan_in``
 arcs and the hold of ``rst_n``. The partition's ``func`` view already had
