@@ -54,3 +54,4 @@ fp01,2026-12-26,wdec_context,make check-formal: proofs of mutants 101 and 29 and
 cs03,2026-12-26,both,make signoff from a clean clone of release 1.0.1 beside the lock (both SIGNOFF PASS; own checks and hand-off check pass; layouts byte for byte),+23.2,0,+9.7,0,0,144510 (die),40bf8ae
 ho02,2026-12-26,both,make handoff from the clean build of cs03 (29 files with manifest),,,,,,,40bf8ae
 rl02,2026-12-26,both,signoff run --release at both levels (SIGNOFF PASS: 29 and 30 passed; lock compared; nothing open),+23.2,0,+9.7,0,0,144510 (die),40bf8ae
+ci05,2026-12-26,both,.ci/run on a clean clone after the release records, with the proofs (exit 0 in 39 min),,,,,,,a08e408
