@@ -25,5 +25,5 @@ partition layout        15:17:24  15:37:12  19.8
 The proofs start at once and hold one of the three job slots for 14
 minutes, so the partition's flow, which shares the remaining slots with the
 function checks, ends 10 minutes later than in ci04, and the run 8 minutes
-later. The flow's stages are content-stamped, so the layouts are the same
-bytes whichever order the parts run in.
+later. Both GDS of the clone have the SHA-256 of release 1.0's
+(``508f8607...`` and ``829f0732...``).
