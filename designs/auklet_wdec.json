@@ -22,7 +22,9 @@
     "rtl/wdec_sram.v",
     "rtl/wdec_clock_gate.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -40,7 +42,9 @@
     "files": [
       "tb/auklet_wdec_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "tests/cases"
     ],

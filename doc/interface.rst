@@ -2,7 +2,9 @@ Auklet-WDEC interface
 =====================
 
 This chapter states what is seen at the ports of ``auklet_wdec`` and of the
-partition ``wdec_partition``. It is the reference for the testbench and the
+partition ``wdec_partition`` (``LANES`` = 4), and of the two-lane derivative
+``auklet_wdec_l2`` and ``wdec_partition_l2``, whose ports have the same names
+and widths but for ``stat_fail``. It is the reference for the testbench and the
 reference model (``model/``). Bit 0 is the least significant bit of every
 field. All ports are synchronous to ``clk`` and sampled on its rising edge.
 A valid/ready transfer happens in a cycle where both are 1.
@@ -87,7 +89,9 @@ Beat, bits      Field       Meaning
 
 Chunk c is ``offset[c+1] - offset[c]`` words long and the last chunk
 ``L - offset[C-1]`` words. ``offset[0]`` must be 0. With ``LANES`` = 4 there
-are C = 8 chunks.
+are C = 8 chunks and eight offsets. With ``LANES`` = 2 there are C = 4 chunks,
+the second beat carries offsets 0 to 3 in bits 63:0, and its other bits are
+reserved.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -117,8 +121,9 @@ Weights are taken in pairs: pair ``p`` holds weights 2p and 2p+1, and
 ``P = ceil(N/2)`` pairs make the block. For an odd N the last pair has one
 weight and one code. A block is cut into C chunks, and pairs are dealt to
 chunks in rounds of C: pair ``p = rC + j`` belongs to round ``r`` and to chunk
-``(j + r) mod C``. A pattern that repeats every 16 weights is thus spread over
-every chunk. A chunk holds the codes of its pairs in order. Its length is its
+``(j + r) mod C``. At C = 8 a pattern that repeats every 16 weights is thus
+spread over every chunk. At C = 4 each position of such a pattern reaches two
+chunks only, since the rounds of a 16-weight period advance the chunk by two. A chunk holds the codes of its pairs in order. Its length is its
 coded bits rounded up to whole words, each word is read from bit 31 down, and
 bits beyond its last code are 0.
 
@@ -174,7 +179,9 @@ type    answer to            data
 ======  ===================  ===============================================
 
 In the BIST result, ``p`` is the partition, ``l`` the lane and ``b`` the
-table macro (0 for A, 1 for B). A 1 is a failing macro.
+table macro (0 for A, 1 for B). A 1 is a failing macro. With ``LANES`` = 2 the
+32 macros keep the same bits (l is 0 or 1), and bits ``8p + 4`` to ``8p + 7``
+of every partition read 0.
 
 Error flags (read status)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

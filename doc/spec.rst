@@ -14,22 +14,32 @@ The partition ``wdec_partition`` is hardened once and placed eight times
 Parameters
 ----------
 
-=========  =====  ==============================================================
-Name       Value  Meaning
-=========  =====  ==============================================================
-``LANES``  4      lanes per partition; set once in ``wdec_partition``
-C          8      chunks per block, ``2 * LANES``
-=========  =====  ==============================================================
+Two products are built from the same sources. They differ only in the lane
+count, which each partition module sets as its own ``LANES``.
 
-The requirement accepts 2 to 6 lanes, but the partition RTL holds for
-``LANES`` = 4 alone. The packer takes one round of C pairs for each output
-beat of eight pairs, so C must be 8, and the router frees at most one payload
-beat a round, which holds for C up to 8. The header, contexts and lanes follow
-the parameter. Another lane count needs a packer that splits or joins rounds
-and a review of the output format. Until one is built and tested, elaboration
-of ``wdec_partition`` stops with the message "wdec_partition is built for
-LANES = 4 only" for any other value, so that no partition that can hang is
-built.
+=========  =====================  ======================  ==============================
+Name       ``wdec_partition``,    ``wdec_partition_l2``,  Meaning
+           ``auklet_wdec``        ``auklet_wdec_l2``
+=========  =====================  ======================  ==============================
+``LANES``  4                      2                       lanes per partition
+C          8                      4                       chunks per block, ``2 * LANES``
+macros     8                      4                       table macros per partition
+=========  =====================  ======================  ==============================
+
+Both partition modules include one body (``rtl/wdec_partition.vh``), and both
+tops include ``rtl/auklet_wdec.vh`` with the partition module and its lane
+count given by the text macros ``WDEC_PARTITION`` and ``WDEC_LANES``. The tops
+have the same ports and instance names, and the top instantiates its partition
+with no parameter override.
+
+An output beat of eight pairs must hold whole rounds of C pairs. At C = 8 a
+round is a beat, and at C = 4 the packer joins two rounds into a beat. The
+router frees at most one payload beat a round, which holds for C up to 8.
+``LANES`` = 3 would split a round of six pairs across beats, and 5 or 6 would
+need more than a beat of pairs and of words a round. Elaboration of any
+``LANES`` other than 2 and 4 therefore stops with the message "LANES = n is
+not built: the packer serves LANES = 2 and 4 only", so that no partition that
+can hang is built.
 
 Top level
 ---------
@@ -185,7 +195,7 @@ Unit                        Function
 ``wdec_word_router``        hands payload words to the chunks by the refill rule
 ``wdec_table_builder``      one table entry a cycle into the shadow macro of every lane
 ``wdec_lane`` x LANES       two contexts, two table macros, codebook expansion, pair queues
-``wdec_packer``             takes pairs in chunk order, 128-bit output with skid buffer
+``wdec_packer``             takes a round of pairs a cycle, joins two rounds a beat at C = 4, 128-bit output with skid buffer
 ``wdec_part_bist``          registers BIST commands, compares read data, sticky fail flags
 ``wdec_sram``               wrapper of one ``fakeram7_256x32``
 ``wdec_clock_gate``         wrapper of the kit's clock gate, reset ORed into its enable
@@ -268,6 +278,14 @@ Pairs are formed from the chunk's symbols in order, two at a time. When the
 block has an odd N, the chunk that holds pair P-1 ends with a pair of one
 symbol.
 
+At ``LANES`` = 2 the queue head flows through. While the queue is empty, the
+first pair of the assembly is offered to the packer in the assembly cycle,
+and a pair taken there is written and read out of the queue in that cycle. The
+room check that sets the usable symbols then counts only the packer's pops of
+rounds whose pairs were all queued, which keeps the assembly of every context
+off the path into that check. The count errs by one entry at most, and only
+in a context whose queue holds pairs while another context's queue is empty.
+
 The lane issues one table read a cycle, alternating between its contexts, so
 each context closes its loop in two cycles. In the first (issue) cycle the
 context applies the shift found in its last decode, inserts a word that
@@ -323,7 +341,7 @@ The word of chunk c in round r is known once every chunk before c has
 reported for round r. The router offers it from then on, and a context that
 has reported with ``need`` takes it in that cycle, ahead of the grant. The
 grant then sends that context no word. A round is granted only when the words
-present in the first two beats of the payload buffer cover eight words or the
+present in the first two beats of the payload buffer cover C words or the
 block's words left, whichever is fewer, so that the count of the needs is not
 on the path of the grant.
 
@@ -376,11 +394,17 @@ Packer
 ~~~~~~
 
 Pair p of a block is in round ``r = p div C`` at place ``j = p mod C`` and
-comes from chunk ``(j + r) mod C``. The packer takes the eight pairs of a beat
-from the queues of their chunks when all are present, fills places beyond P
-with zeros and writes the beat into a two-entry skid buffer. A beat holds one
-block only. A pair that is decoded in cycle t is assembled in t+1 and can leave
-in a beat in t+2.
+comes from chunk ``(j + r) mod C``. The packer takes the C pairs of a round
+from the queues of their chunks when all are present and fills places beyond
+P with zeros. At C = 8 the round is a beat and is written into a two-entry skid
+buffer. At C = 4 beat n holds rounds 2n (bits 63:0) and 2n+1 (bits 127:64).
+Round 2n is kept in a half-beat register and the beat is written when round
+2n+1 is taken, or alone with zeros in bits 127:64 when the block ends with
+round 2n. A beat holds one block only. The queues are refilled once a round
+at either C.
+
+A pair that is decoded in cycle t is assembled in t+1 and can leave in a beat
+in t+2. At C = 4 the flow-through queue head (Context) lets it leave in t+1.
 
 Block timing
 ~~~~~~~~~~~~
@@ -445,6 +469,26 @@ b = N/16 - 1, passes this many cycles after the first payload beat::
 The ``timing`` case sends a block of N = 1,024 three times to each partition,
 so the 64 beats of every block must pass in cycles 12 to 75.
 
+At ``LANES`` = 2 the same rules hold with N a multiple of 64, so that every
+chunk holds N/64 whole words. Cycles 4 to 9 are as above, and a round takes
+four words of the beat. In cycle 10 the pairs are assembled and the packer
+takes round 0 into its half-beat register, with the pairs of the lanes' second
+contexts taken through their flow-through heads. In cycle 11 it takes round 1
+and writes beat 0, which passes the east port in cycle 12. The packer takes a
+round a cycle, so beat b passes in cycle 12 + 2b and the last one in::
+
+    T = N/8 + 10
+
+A beat of two rounds needs two pairs from every context before it leaves. A
+chunk whose codes share no read (lengths 5, 4, 5, 4 or 8, 1, 8, 1, or four
+8-bit codes) needs four reads for them. As the second context of its lane it
+issues them in cycles 8, 10, 12 and 14 and decodes the last in cycle 15. Its
+second pair is taken through the flow-through head in cycle 16, and the beat
+passes the east port in cycle 17, within the 17 cycles from west to east.
+Without the flow-through head the beat would leave in cycle 18. The same
+first reads lengthen the decode latency after the table-ready flag, and the
+no-bubble margin at a block boundary shrinks with it.
+
 Memory BIST
 -----------
 
@@ -455,6 +499,11 @@ one a cycle. Commands go down both trunks with their stations, and each
 partition compares its own read data with the expected value that travels with
 the command, so the station delay needs no correction. The result is
 collected after the last compare has passed back up the stations.
+
+At ``LANES`` = 2 the same run covers the 32 macros in the same 2,560
+operations. The result packet keeps its layout: bit ``8p + 2l + b`` is the
+flag of lane l, macro b of partition p, and bits ``8p + 4`` to ``8p + 7`` read
+0. The trunks and the sequencer carry only the 16 flags of each trunk.
 
 With its solid backgrounds March C- finds a cell stuck at 0 or at 1, a cell
 that cannot rise or cannot fall, and an idempotent coupling fault between the
@@ -630,6 +679,13 @@ lanes, so ``LANES`` = 3 would give about 43,500 cells a partition (about
 chunk count of eight that the packer and the result packet assume, and the
 floorplan above. The cell counts are estimates and no logic was added or cut
 to reach them.
+
+The first synthesis of ``wdec_partition_l2`` counted 34,062 cells, four of them
+macros, of 6,125.0 um2 with the macros (4,749.1 um2 without), and 5,922
+registers. The top ``auklet_wdec_l2``, synthesized with its partitions as
+black boxes, counted 26,204 cells of 3,817.3 um2, about 298,700 cells in all.
+The partition has about 70% of the four-lane one's cells and 65% of its area
+with the macros.
 
 RTL freeze
 ~~~~~~~~~~

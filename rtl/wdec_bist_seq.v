@@ -1,4 +1,6 @@
-module wdec_bist_seq (
+module wdec_bist_seq #(
+    parameter FLAGS = 64
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -13,11 +15,11 @@ module wdec_bist_seq (
     output reg         command_compare,
     output reg         command_expect,
 
-    input  wire [63:0] fail,
-    output wire        done,
-    output reg  [63:0] result,
-    input  wire        taken,
-    output reg         resume
+    input  wire [FLAGS-1:0] fail,
+    output wire             done,
+    output reg  [FLAGS-1:0] result,
+    input  wire             taken,
+    output reg              resume
 );
 
     localparam S_IDLE = 3'd0;
@@ -182,7 +184,7 @@ module wdec_bist_seq (
     // result
     always @(posedge clk) begin
         if (!rst_n) begin
-            result <= 64'd0;
+            result <= {FLAGS{1'b0}};
         end else if ((state == S_FLUSH) & (count == FLUSH_CYCLES - 5'd1)) begin
             result <= fail;
         end

@@ -1,6 +1,7 @@
 module wdec_context #(
     parameter QUEUE = 4,
-    parameter BITS_DEPTH = 4
+    parameter BITS_DEPTH = 4,
+    parameter FLOW_THROUGH = 0
 ) (
     input  wire        clk,
     input  wire        reset,
@@ -34,7 +35,9 @@ module wdec_context #(
     output wire        took,
 
     input  wire        pop,
+    input  wire        pop_held,
     output wire        head_valid,
+    output wire        head_queued,
     output wire [9:0]  head,
 
     output reg         overrun
@@ -393,8 +396,19 @@ module wdec_context #(
         end
     endfunction
 
-    assign head_valid = queue_count != 4'd0;
-    assign head = queue[queue_read];
+    // flow-through head: with the queue empty, the first pair of this cycle's assembly is offered
+    // at once and, if taken, is written and read out in the same cycle
+    assign head_queued = queue_count != 4'd0;
+
+    generate
+        if (FLOW_THROUGH) begin : g_flow
+            assign head_valid = head_queued | (push_count != 2'd0);
+            assign head = head_queued ? queue[queue_read] : push_entry[0];
+        end else begin : g_queue
+            assign head_valid = head_queued;
+            assign head = queue[queue_read];
+        end
+    endgenerate
 
     // bit counts of finished pairs not yet reported, for the refill rule
     reg [4:0]            bits_fifo [0:BITS_DEPTH-1];
@@ -497,6 +511,22 @@ module wdec_context #(
     reg        exact;
     integer n;
 
+    // the room count takes only the pops of rounds that no flow-through pair completed, which keeps
+    // the assembly of every context off the path into allow. it errs by one entry at most, and only
+    // for a context whose queue is not empty while another one's is
+    wire [3:0] queue_room;
+    generate
+        if (FLOW_THROUGH) begin : g_room_held
+            assign queue_room = queue_count + {2'd0, push_count} - {3'd0, pop_held};
+        end else begin : g_room
+            assign queue_room = queue_after;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused_pop_held;
+            assign unused_pop_held = pop_held;
+            /* verilator lint_on UNUSEDSIGNAL */
+        end
+    endgenerate
+
     // at least a count of symbols, for counts up to 9
     function at_least;
         input [15:0] value;
@@ -518,7 +548,7 @@ module wdec_context #(
             exact = more & ~at_least(symbols_room, {1'b0, room_taken} + n[3:0] + 4'd2);
             total = {3'd0, half_room} + n[3:0] + 4'd1;
             completes = {1'b0, total[3:1]} + {3'd0, total[0] & exact};
-            allow_next[n] = more & (completes <= 4'd2) & (completes <= QUEUE[3:0] - queue_after) & (completes <= BITS_DEPTH[3:0] - bits_after);
+            allow_next[n] = more & (completes <= 4'd2) & (completes <= QUEUE[3:0] - queue_room) & (completes <= BITS_DEPTH[3:0] - bits_after);
             final_next[n] = exact;
         end
     end

@@ -34,6 +34,8 @@ module wdec_header #(
     output wire                   busy
 );
 
+    localparam [15:0] ROUND = CHUNKS[15:0];
+
     // header beats and the block counter of the next header
     reg        second_beat;
     reg [1:0]  header_block;
@@ -91,9 +93,9 @@ module wdec_header #(
     assign pairs = pairs_wide[parity];
     assign odd = weights[parity][0];
     assign pairs_less = (weights[parity] - 16'd1) >> 1;
-    assign last_round = pairs_less / CHUNKS;
-    assign last_index = pairs_less % CHUNKS;
-    assign last_shift = last_round % CHUNKS;
+    assign last_round = pairs_less / ROUND;
+    assign last_index = pairs_less % ROUND;
+    assign last_shift = last_round % ROUND;
 
     // chunk word counts from the offsets
     wire [16*CHUNKS-1:0] offset;
@@ -130,7 +132,7 @@ module wdec_header #(
             end else begin
                 words_next[k] = length[parity] - offset[16*k +: 16];
             end
-            place = (k[15:0] + CHUNKS[15:0] - last_shift) % CHUNKS;
+            place = (k[15:0] + ROUND - last_shift) % ROUND;
             if (place > last_index) begin
                 last_symbols = 2'd0;
             end else if (odd & (place == last_index)) begin

@@ -1,6 +1,7 @@
 module wdec_lane #(
     parameter QUEUE = 4,
-    parameter BITS_DEPTH = 6
+    parameter BITS_DEPTH = 6,
+    parameter FLOW_THROUGH = 0
 ) (
     input  wire        clk,
     input  wire        reset,
@@ -42,7 +43,9 @@ module wdec_lane #(
     output wire [1:0]  took,
 
     input  wire [1:0]  pop,
+    input  wire [1:0]  pop_held,
     output wire [1:0]  pair_valid,
+    output wire [1:0]  pair_queued,
     output wire [31:0] pair_data,
 
     output wire [1:0]  overrun
@@ -129,8 +132,9 @@ module wdec_lane #(
             assign decode_step = (phase != x[0]);
 
             wdec_context #(
-                .QUEUE      (QUEUE),
-                .BITS_DEPTH (BITS_DEPTH)
+                .QUEUE        (QUEUE),
+                .BITS_DEPTH   (BITS_DEPTH),
+                .FLOW_THROUGH (FLOW_THROUGH)
             ) u_context (
                 .clk               (lane_clk),
                 .reset             (reset),
@@ -160,7 +164,9 @@ module wdec_lane #(
                 .need              (need[x]),
                 .took              (took[x]),
                 .pop               (pop[x]),
+                .pop_held          (pop_held[x]),
                 .head_valid        (pair_valid[x]),
+                .head_queued       (pair_queued[x]),
                 .head              (head[10*x +: 10]),
                 .overrun           (overrun[x])
             );

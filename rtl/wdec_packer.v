@@ -9,8 +9,10 @@ module wdec_packer #(
     input  wire [31:0]            block_pairs,
 
     input  wire [CHUNKS-1:0]      pair_valid,
+    input  wire [CHUNKS-1:0]      pair_queued,
     input  wire [16*CHUNKS-1:0]   pair_data,
     output wire [CHUNKS-1:0]      pop,
+    output wire [CHUNKS-1:0]      pop_held,
     output reg  [1:0]             packer_block,
 
     output wire                   out_valid,
@@ -19,7 +21,7 @@ module wdec_packer #(
     output wire                   empty
 );
 
-    localparam [16:0] ROUND = CHUNKS;
+    localparam [16:0] ROUND = CHUNKS[16:0];
 
     reg        active;
     reg [16:0] pairs_left;
@@ -30,7 +32,7 @@ module wdec_packer #(
     assign parity = packer_block[0];
     assign here = block_valid[parity] & (block_index[2*parity +: 2] == packer_block);
 
-    // place j of beat n takes the pair of chunk (j + n) mod C
+    // place j of round r takes the pair of chunk (j + r) mod C
     wire [CHUNKS-1:0] place_used;
     wire [CHUNKS-1:0] place_ready;
     wire [16*CHUNKS-1:0] places;
@@ -62,12 +64,57 @@ module wdec_packer #(
     reg [127:0] spare_data;
 
     wire send;
+    wire write;
     wire room;
     wire [127:0] beat;
     assign room = ~spare_valid;
-    assign send = active & room & (&place_ready);
     assign pop = {CHUNKS{send}} & chunk_used;
-    assign beat = places;
+
+    // a beat of eight pairs is one round of eight, or two rounds of four joined in a half-beat
+    // register. a block that ends on its first round writes that half alone, so that a beat
+    // never holds two blocks
+    generate
+        if (CHUNKS == 8) begin : g_round
+            assign send = active & room & (&place_ready);
+            assign write = send;
+            assign beat = places;
+            assign pop_held = pop;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [CHUNKS-1:0] unused_queued;
+            assign unused_queued = pair_queued;
+            /* verilator lint_on UNUSEDSIGNAL */
+        end else begin : g_join
+            reg                 half_valid;
+            reg [16*CHUNKS-1:0] half_data;
+            wire [127:0]        joined;
+            wire [127:0]        alone;
+
+            wire closing;
+            assign closing = half_valid | (pairs_left <= ROUND);
+            assign send = active & (room | ~closing) & (&place_ready);
+            assign write = send & closing;
+            assign joined = {places, half_data};
+            assign alone = {{16*CHUNKS{1'b0}}, places};
+            assign beat = half_valid ? joined : alone;
+
+            // the same round taken from queued pairs alone, for the contexts' room count
+            wire [CHUNKS-1:0] held_ready;
+            for (j = 0; j < CHUNKS; j = j + 1) begin : g_held
+                assign held_ready[j] = ~chunk_used[j] | pair_queued[j];
+            end
+            assign pop_held = {CHUNKS{active & (room | ~closing) & (&held_ready)}} & chunk_used;
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    half_valid <= 1'b0;
+                    half_data <= {16*CHUNKS{1'b0}};
+                end else if (send) begin
+                    half_valid <= ~closing;
+                    half_data <= places;
+                end
+            end
+        end
+    endgenerate
 
     wire taken;
     assign taken = head_valid & out_ready;
@@ -90,7 +137,7 @@ module wdec_packer #(
             end
         end else if (send) begin
             pairs_left <= pairs_left - ROUND;
-            rotation <= (rotation == CHUNKS - 1) ? 4'd0 : rotation + 4'd1;
+            rotation <= (rotation == ROUND[3:0] - 4'd1) ? 4'd0 : rotation + 4'd1;
             if (pairs_left <= ROUND) begin
                 active <= 1'b0;
                 packer_block <= packer_block + 2'd1;
@@ -109,13 +156,13 @@ module wdec_packer #(
                 if (spare_valid) begin
                     head_valid <= 1'b1;
                     head_data <= spare_data;
-                    spare_valid <= send;
+                    spare_valid <= write;
                     spare_data <= beat;
                 end else begin
-                    head_valid <= send;
+                    head_valid <= write;
                     head_data <= beat;
                 end
-            end else if (send) begin
+            end else if (write) begin
                 spare_valid <= 1'b1;
                 spare_data <= beat;
             end

@@ -33,6 +33,9 @@ module wdec_word_router #(
     output reg                    length_error
 );
 
+    localparam [16:0] ROUND = CHUNKS[16:0];
+    localparam [3:0]  VIEW_BEATS = VIEW[3:0];
+
     localparam ROUNDS = 1'b0;
     localparam DROP   = 1'b1;
 
@@ -108,7 +111,7 @@ module wdec_word_router #(
     assign next_length = block_length[16*next_parity +: 16];
     assign next_beats = {1'b0, next_length[15:3]} + {13'd0, next_length[2:0] != 3'd0};
     assign ahead_open = (state == ROUNDS) & ~fresh & ~ahead_done & (beats_left[13:1] == 13'd0)
-                      & ({1'b0, payload_count} > {4'd0, beats_left[0]}) & next_here & (next_pairs > CHUNKS);
+                      & ({1'b0, payload_count} > {4'd0, beats_left[0]}) & next_here & ({1'b0, next_pairs} > ROUND);
     assign grant_ahead = ahead_open;
 
     wire [CHUNKS-1:0] next_needed;
@@ -139,7 +142,7 @@ module wdec_word_router #(
     wire [2:0] beats_seen;
     wire       rounds_open;
     assign words_needed = count_ones(needed, CHUNKS);
-    assign beats_seen = (payload_count > VIEW) ? VIEW[2:0] : payload_count[2:0];
+    assign beats_seen = (payload_count > VIEW_BEATS) ? VIEW_BEATS[2:0] : payload_count[2:0];
     assign words_present = {beats_seen, 3'd0} - {3'd0, word_offset};
     assign rounds_open = (state == ROUNDS) & (~fresh | (block_here & (header_pairs != 16'd0)));
 
@@ -148,7 +151,7 @@ module wdec_word_router #(
     wire [15:0] words_remaining;
     wire        words_enough;
     assign words_remaining = length_now - taken_now;
-    assign words_enough = (words_present >= CHUNKS) | ({10'd0, words_present} >= words_remaining);
+    assign words_enough = ({11'd0, words_present} >= ROUND) | ({10'd0, words_present} >= words_remaining);
 
     assign grant = rounds_open & ~ahead_open & (&reported) & words_enough;
 
@@ -225,7 +228,7 @@ module wdec_word_router #(
     // the beats that a grant frees, counted whether or not the grant comes, so that the grant
     // only selects the outcome; the last round also frees the rest of its beat
     wire last_round;
-    assign last_round = pairs_now <= CHUNKS;
+    assign last_round = pairs_now <= ROUND;
 
     generate
         if (CHUNKS <= 8) begin : g_one_beat
@@ -287,7 +290,7 @@ module wdec_word_router #(
                     length_error <= (header_length != 16'd0) & ~block_offsets_bad[parity];
                 end else if (grant) begin
                     fresh <= 1'b0;
-                    pairs_left <= pairs_now - CHUNKS;
+                    pairs_left <= pairs_now - ROUND;
                     word_offset <= grant_last ? 3'd0 : offset_after[2:0];
                     beats_left <= beats_after;
                     words_taken <= taken_after;
@@ -310,7 +313,7 @@ module wdec_word_router #(
                 ahead_done <= 1'b0;
                 fresh <= ~ahead_done;
                 word_offset <= ahead_done ? ahead_count[2:0] : 3'd0;
-                pairs_left <= {1'b0, next_pairs} - CHUNKS;
+                pairs_left <= {1'b0, next_pairs} - ROUND;
                 words_taken <= {11'd0, ahead_count};
                 beats_left <= next_beats - {13'd0, ahead_full};
                 length <= next_length;
