@@ -28,14 +28,16 @@ for vt in RVT LVT SLVT; do
 done
 cp $kit/lib/NLDM/fakeram7_256x32.lib "$work/in/"
 libs+=(in/fakeram7_256x32.lib)
+part=${PART_LEVEL:-wdec_partition}
+
 # the top's reset passes a synchronizer and a registered fan-out, the partition's a register
 reset_cycles=2
 boxes=()
-if [ "$level" = auklet_wdec ]; then
+if [ "$level" = "${TOP_LEVEL:-auklet_wdec}" ]; then
     reset_cycles=8
-    cp "$root/build/wdec_partition/wdec_partition_slow.lib" "$work/in/"
-    libs+=(in/wdec_partition_slow.lib)
-    boxes=(--blackbox wdec_partition)
+    cp "$root/build/$part/${part}_slow.lib" "$work/in/"
+    libs+=("in/${part}_slow.lib")
+    boxes=(--blackbox "$part")
 fi
 lib_args=()
 for lib in "${libs[@]}"; do

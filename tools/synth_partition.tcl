@@ -24,8 +24,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top wdec_partition {*}$rtl
-read_sdc -read_dir /opt/signoff constraints/wdec_partition.func.sdc
+set level [expr {[info exists ::env(PART_LEVEL)] ? $::env(PART_LEVEL) : "wdec_partition"}]
+read_rtl -top $level {*}$rtl
+read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 synthesize -stages $out/stages
 report_results
 report_cell_usage > $out/synth_cells.txt

@@ -24,8 +24,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # the partition is hardened apart and stays an instance
-read_rtl -top auklet_wdec -blackbox wdec_partition {*}$rtl
-read_sdc -read_dir /opt/signoff constraints/auklet_wdec.func.sdc
+set level [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "auklet_wdec"}]
+set partition [expr {[info exists ::env(PART_LEVEL)] ? $::env(PART_LEVEL) : "wdec_partition"}]
+read_rtl -top $level -blackbox $partition {*}$rtl
+read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 synthesize -stages $out/stages
 report_results
 report_cell_usage > $out/synth_cells.txt
