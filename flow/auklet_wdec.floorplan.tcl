@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set partitions {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "wdec_partition" && [regexp {u_part(\d+)$} [$inst getName] -> index]} {
+    if {[[$inst getMaster] getName] eq $partition_master && [regexp {u_part(\d+)$} [$inst getName] -> index]} {
         dict set partitions $index $inst
     }
 }

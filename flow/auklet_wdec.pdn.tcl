@@ -59,7 +59,7 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions: their M6 pins join the M7 straps that cross them
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells wdec_partition -halo {0 0 0 0}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

@@ -3,6 +3,7 @@ set cell_vts {RVT LVT SLVT}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set block_lefs [list $::env(FLOW_PARTITION_LEF)]
 set block_libs [list $::env(FLOW_PARTITION_LIB)]
+set partition_master wdec_partition
 
 # timing, one scene for each sign-off mode
 set timing_modes {func bist shift}

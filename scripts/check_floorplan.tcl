@@ -1,9 +1,10 @@
 #!/usr/bin/env -S openroad -no_init -no_splash -exit
+source [file join [file dirname [info script]] levels.tcl]
 
 # with no level given, check each level's placed design in a session of its own
 if {![info exists ::env(CHECK_LEVEL)]} {
     set status 0
-    foreach level {wdec_partition auklet_wdec} {
+    foreach level [list $part $top] {
         set ::env(CHECK_LEVEL) $level
         if {[catch {exec openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr}]} {
             set status 1
@@ -17,10 +18,10 @@ set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/
 set synth_file [expr {[info exists ::env(CHECK_SYNTH)] ? $::env(CHECK_SYNTH) : "build/$level/synth.v"}]
 set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/$level.settings.tcl"}]
 if {![info exists ::env(FLOW_PARTITION_LEF)]} {
-    set ::env(FLOW_PARTITION_LEF) build/wdec_partition/wdec_partition.lef
+    set ::env(FLOW_PARTITION_LEF) build/$part/$part.lef
 }
 if {![info exists ::env(FLOW_PARTITION_LIB)]} {
-    set ::env(FLOW_PARTITION_LIB) build/wdec_partition/wdec_partition_slow.lib
+    set ::env(FLOW_PARTITION_LIB) build/$part/${part}_slow.lib
 }
 
 # targets of the floorplan and scan
@@ -29,12 +30,11 @@ set utilization_margin 3.0
 set die_aspect 1.25
 set channel_max 12.0
 set chain_flops_max 1800
-set partitions 8
 set upright {R0 MY MX R180}
-dict set chains wdec_partition 5
-dict set chains auklet_wdec 8
-dict set layers wdec_partition {2 6}
-dict set layers auklet_wdec {2 7}
+dict set chains $part 5
+dict set chains $top 8
+dict set layers $part {2 6}
+dict set layers $top {2 7}
 
 set passed 0
 set failed 0
@@ -76,7 +76,7 @@ foreach vt {R L SL} {
     read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $kit/lef/fakeram7_256x32.lef
-if {$level eq "auklet_wdec"} {
+if {$level eq $top} {
     read_lef $::env(FLOW_PARTITION_LEF)
 }
 read_def $def_file
@@ -127,7 +127,7 @@ foreach layer [concat [expr {[info exists settings::pin_layers] ? $settings::pin
     }
 }
 result $layers_ok settings/pin_layers "pin layers lie within $signal_layers"
-if {$level eq "wdec_partition"} {
+if {$level eq $part} {
     result [expr {$settings::scan_chains == [dict get $chains $level]}] settings/scan_chains \
         "flow stitches $settings::scan_chains chains, target [dict get $chains $level]"
     set height [expr {$settings::core_rows * $settings::row_height + 2 * $settings::core_margin_y}]
@@ -151,7 +151,7 @@ if {$level eq "wdec_partition"} {
 }
 
 # utilization at start, from the synthesized netlist
-if {$level eq "wdec_partition"} {
+if {$level eq $part} {
     if {![file exists $synth_file]} {
         result 0 utilization "no synthesized netlist $synth_file"
     } else {
@@ -194,14 +194,14 @@ if {$level eq "wdec_partition"} {
 puts "placed cells and macros fill [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]% of the core"
 
 # macros and partitions
-if {$level eq "wdec_partition"} {
+if {$level eq $part} {
     set count [llength $macros]
-    result [expr {$count >= 4 && $count % 2 == 0}] macros/count "$count table macros, two a lane"
+    result [expr {$count == 2 * $lanes}] macros/count "$count table macros, two a lane in $lanes lanes"
     set halo $settings::macro_halo
 } else {
     set count 0
     foreach inst $macros {
-        if {[[$inst getMaster] getName] eq "wdec_partition"} {
+        if {[[$inst getMaster] getName] eq $part} {
             incr count
         }
     }
@@ -221,7 +221,7 @@ foreach inst $macros {
     if {$x0 < $core_x0 - 1e-6 || $y0 < $core_y0 - 1e-6 || $x1 > $core_x1 + 1e-6 || $y1 > $core_y1 + 1e-6} {
         lappend outside [$inst getName]
     }
-    if {$level eq "wdec_partition" && abs($y0 - $core_y0) > $settings::row_height / 2 && abs($y1 - $core_y1) > $settings::row_height / 2} {
+    if {$level eq $part && abs($y0 - $core_y0) > $settings::row_height / 2 && abs($y1 - $core_y1) > $settings::row_height / 2} {
         lappend loose [$inst getName]
     }
 }
@@ -229,7 +229,7 @@ result [expr {[llength $turned] == 0}] macros/orientation \
     "[expr {[llength $macros] - [llength $turned]}] of [llength $macros] upright ($upright)[expr {[llength $turned] ? "; turned: [lrange $turned 0 4]" : ""}]"
 result [expr {[llength $outside] == 0}] macros/inside_core \
     "[expr {[llength $macros] - [llength $outside]}] of [llength $macros] inside the core[expr {[llength $outside] ? "; outside: [lrange $outside 0 4]" : ""}]"
-if {$level eq "wdec_partition"} {
+if {$level eq $part} {
     result [expr {[llength $loose] == 0}] macros/flush \
         "[expr {[llength $macros] - [llength $loose]}] of [llength $macros] flush with the core's south or north edge[expr {[llength $loose] ? "; not: [lrange $loose 0 4]" : ""}]"
 }
@@ -249,7 +249,7 @@ result [expr {[llength $intruders] == 0}] keepout \
     "[llength $intruders] cells within [format %.3f $halo] um of a macro[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
 
 # partition column
-if {$level eq "auklet_wdec"} {
+if {$level eq $top} {
     set column_ok 1
     set widest 0.0
     set boxes {}
@@ -330,7 +330,7 @@ proc pin_y {bterm} {
     return [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
 }
 proc wanted_side {level name} {
-    if {$level eq "wdec_partition"} {
+    if {$level eq $::part} {
         return [expr {[string match out_* $name] ? "east" : "west"}]
     }
     if {[regexp {^(west_|clk$)} $name]} {
@@ -366,10 +366,10 @@ foreach bterm [$block getBTerms] {
     if {$found ne $wanted || [llength [$bterm getBPins]] == 0} {
         continue
     }
-    if {$level eq "auklet_wdec" && $wanted eq "west"} {
+    if {$level eq $top && $wanted eq "west"} {
         lappend west_y [pin_y $bterm]
     }
-    if {$level eq "auklet_wdec" && $wanted eq "east"} {
+    if {$level eq $top && $wanted eq "east"} {
         if {[regexp {^east_data\[(\d+)\]$} $name -> bit]} {
             lappend east_rows [list $name [expr {$bit / 128}] [pin_y $bterm]]
         } elseif {[regexp {^east_(valid|ready)\[(\d+)\]$} $name -> - p]} {
@@ -381,13 +381,13 @@ result [expr {[llength $misplaced] == 0}] pins/sides \
     "[llength $misplaced] pins off their edge[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
 result [expr {[llength $wrong_layer] == 0}] pins/layers \
     "[llength $wrong_layer] pins outside $signal_layers[expr {[llength $wrong_layer] ? ": [lrange $wrong_layer 0 4]" : ""}]"
-if {$level eq "auklet_wdec" && [llength $west_y] > 0} {
+if {$level eq $top && [llength $west_y] > 0} {
     set middle [expr {([tcl::mathfunc::min {*}$west_y] + [tcl::mathfunc::max {*}$west_y]) / 2.0}]
     set offset [expr {$middle - ($die_y0 + $die_y1) / 2.0}]
     result [expr {abs($offset) <= 0.05 * $die_height}] pins/west_middle \
         "west pins centred [format %.1f $offset] um from mid-height, within [format %.1f [expr {0.05 * $die_height}]] um"
 }
-if {$level eq "auklet_wdec" && [info exists boxes] && [dict size $boxes] == $partitions} {
+if {$level eq $top && [info exists boxes] && [dict size $boxes] == $partitions} {
     set stray {}
     foreach row $east_rows {
         lassign $row name p y
@@ -543,7 +543,7 @@ for {set k 0} {$k < $own} {incr k} {
 }
 result [expr {$scan_flops > 0 && [dict size $on_chain] == $scan_flops}] scan/stitched \
     "[dict size $on_chain] of $scan_flops scan flops on the chains, $plain_flops flops without scan"
-if {$level eq "auklet_wdec"} {
+if {$level eq $top} {
     set broken {}
     for {set p 0} {$p < $partitions} {incr p} {
         for {set k 0} {$k < 5} {incr k} {
@@ -553,8 +553,8 @@ if {$level eq "auklet_wdec"} {
             if {$stops ne [list [list block "u_part$p/scan_in\[$k\]"]]} {
                 lappend broken "scan_in\[$chain\]"
             }
-            set part [$block findInst u_part$p]
-            set from [expr {$part eq "NULL" ? "NULL" : [$part findITerm "scan_out\[$k\]"]}]
+            set instance [$block findInst u_part$p]
+            set from [expr {$instance eq "NULL" ? "NULL" : [$instance findITerm "scan_out\[$k\]"]}]
             set stops [expr {$from eq "NULL" || [$from getNet] eq "NULL" ? {} : [next_stops [$from getNet] 0]}]
             if {$stops ne [list [list port "scan_out\[$chain\]"]]} {
                 lappend broken "scan_out\[$chain\]"

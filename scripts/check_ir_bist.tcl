@@ -1,8 +1,7 @@
 proc setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
-set part wdec_partition
-set top auklet_wdec
+source [file join [file dirname [info script]] levels.tcl]
 set out [setting IR_OUT build/own/ir_bist]
 set kit [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set macro_mw [setting IR_MACRO_MW 1.5]

@@ -1,5 +1,6 @@
 # paths into and out of the table macros at the slow corner, functional mode
-set level wdec_partition
+source [file join [file dirname [info script]] levels.tcl]
+set level $part
 set margin_ps 90.0
 set kit [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 

@@ -1,4 +1,5 @@
 #!/usr/bin/env -S openroad -no_init -no_splash -exit
+source [file join [file dirname [info script]] levels.tcl]
 
 set slvt_max [expr {[info exists ::env(CHECK_SLVT_MAX_PCT)] ? $::env(CHECK_SLVT_MAX_PCT) : 25.0}]
 
@@ -7,7 +8,7 @@ set slvt_max [expr {[info exists ::env(CHECK_SLVT_MAX_PCT)] ? $::env(CHECK_SLVT_
 if {![info exists ::env(CHECK_LEVEL)]} {
     set passed 0
     set failed 0
-    set copies {wdec_partition 8 auklet_wdec 1}
+    set copies [list $part $partitions $top 1]
     set slvt 0
     set total 0
     dict for {level count} $copies {
@@ -44,7 +45,7 @@ if {![info exists ::env(CHECK_LEVEL)]} {
 set level $::env(CHECK_LEVEL)
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/$level/3_3_place.def"}]
 if {![info exists ::env(FLOW_PARTITION_LEF)]} {
-    set ::env(FLOW_PARTITION_LEF) build/wdec_partition/wdec_partition.lef
+    set ::env(FLOW_PARTITION_LEF) build/$part/$part.lef
 }
 
 set kit $::env(FLOW_HOME)/platforms/asap7
@@ -53,7 +54,7 @@ foreach vt {R L SL} {
     read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $kit/lef/fakeram7_256x32.lef
-if {$level eq "auklet_wdec"} {
+if {$level eq $top} {
     read_lef $::env(FLOW_PARTITION_LEF)
 }
 read_def $def_file

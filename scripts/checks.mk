@@ -20,6 +20,6 @@ check-faults-%:
 .PHONY: check-floorplan check-vt-share check-macro-slack
 
 # the bump array that sign-off feeds the top's grid from, written from the routed top
-bumps: $(BUILD)/auklet_wdec/final.def $(BUILD)/wdec_partition/final.lef
-	python3 scripts/gen_bumps.py $^ flow/auklet_wdec.settings.tcl signoff/auklet_wdec.bumps.toml
+bumps: $(TOP)/final.def $(PART)/final.lef
+	python3 scripts/gen_bumps.py $^ flow/$(TOP_LEVEL).settings.tcl signoff/$(TOP_LEVEL).bumps.toml
 .PHONY: bumps

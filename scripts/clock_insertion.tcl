@@ -1,9 +1,7 @@
 proc setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
-set top auklet_wdec
-set part wdec_partition
-set partitions 8
+source [file join [file dirname [info script]] levels.tcl]
 set corner [setting CLOCK_CORNER SS]
 set out [setting CLOCK_OUT build/own/clock_insertion]
 set kit [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]

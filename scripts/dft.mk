@@ -15,16 +15,16 @@ scan-map:
 # scan shift through every chain
 check-scan: check-scan-partition check-scan-top
 check-scan-partition:
-	python3 scripts/scan_shift.py --level wdec_partition $(dft_netlists)
+	python3 scripts/scan_shift.py --level $(PART_LEVEL) $(dft_netlists)
 check-scan-top:
-	python3 scripts/scan_shift.py --level auklet_wdec $(dft_netlists)
+	python3 scripts/scan_shift.py --level $(TOP_LEVEL) $(dft_netlists)
 
 # control outputs after reset, from an unknown start
 check-reset-x: check-reset-x-partition-rtl check-reset-x-partition-netlist check-reset-x-top-rtl check-reset-x-top-netlist
 check-reset-x-partition-%:
-	python3 scripts/x_check.py --level wdec_partition --view $* $(dft_netlists)
+	python3 scripts/x_check.py --level $(PART_LEVEL) --view $* $(dft_netlists)
 check-reset-x-top-%:
-	python3 scripts/x_check.py --level auklet_wdec --view $* $(dft_netlists)
+	python3 scripts/x_check.py --level $(TOP_LEVEL) --view $* $(dft_netlists)
 
 check-dft: check-scan check-reset-x
 

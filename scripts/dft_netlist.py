@@ -9,7 +9,12 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = "build"
-LEVELS = ("wdec_partition", "auklet_wdec")
+# levels of the product that make selects, the release's when a check is run by hand
+PARTITION = os.environ.get("PART_LEVEL", "wdec_partition")
+TOP = os.environ.get("TOP_LEVEL", "auklet_wdec")
+LEVELS = (PARTITION, TOP)
+LANES = int(os.environ.get("LANES", "4"))
+SCAN_MAP = os.environ.get("SCAN_MAP", "doc/scan_map.rst")
 PARTITIONS = 8
 PARTITION_CHAINS = 5
 TOP_CHAINS = 8
@@ -431,15 +436,15 @@ def driving_register(level, port):
 def read_levels(partition_path, top_path=None):
     """Reads the partition and, if given, the top with the partition as a hard block."""
     partition_modules = read_netlist(partition_path)
-    if "wdec_partition" not in partition_modules:
-        fail(f"{partition_path} holds no module wdec_partition")
-    partition = Level(partition_modules["wdec_partition"])
+    if PARTITION not in partition_modules:
+        fail(f"{partition_path} holds no module {PARTITION}")
+    partition = Level(partition_modules[PARTITION])
     top = None
     if top_path:
         top_modules = read_netlist(top_path)
-        if "auklet_wdec" not in top_modules:
-            fail(f"{top_path} holds no module auklet_wdec")
-        top = Level(top_modules["auklet_wdec"], {"wdec_partition": partition.module})
+        if TOP not in top_modules:
+            fail(f"{top_path} holds no module {TOP}")
+        top = Level(top_modules[TOP], {PARTITION: partition.module})
     return partition, top
 
 
@@ -455,7 +460,7 @@ def chain_table(partition, top=None):
     partition_chains = trace_level(partition, PARTITION_CHAINS)
     if top is None:
         return partition_chains
-    known = {("wdec_partition", c["chain"]): c for c in partition_chains}
+    known = {(PARTITION, c["chain"]): c for c in partition_chains}
     chains = trace_level(top, TOP_CHAINS + PARTITIONS * PARTITION_CHAINS, known)
     for block in top.hard_blocks():
         p = partition_number(block.name)

@@ -1,6 +1,4 @@
-set top auklet_wdec
-set part wdec_partition
-set partitions 8
+source [file join [file dirname [info script]] levels.tcl]
 set modes [expr {[info exists ::env(FLAT_MODES)] ? $::env(FLAT_MODES) : {func bist shift}}]
 set corners [expr {[info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : {SS FF}}]
 set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/own/flat_timing"}]

@@ -9,25 +9,36 @@ the M9 strap nearest the partitions' centre line, and the VSS rows lie half a
 pitch above the VDD rows. A pad is bump_pad wide, so the grid is fed at points
 one strap width apart along the M9 strap under the pad, not at one.
 """
+import os
 import re
 import sys
 
+PARTITION = os.environ.get("PART_LEVEL", "wdec_partition")
+
+
+def settings_text(path):
+    """The settings with those of each file that they source ahead of them."""
+    text = open(path).read()
+    for name in re.findall(r"^source\s+(\S+\.settings\.tcl)\s*$", text, re.M):
+        text = settings_text(name) + text
+    return text
+
 
 def settings(path):
-    text = open(path).read()
+    text = settings_text(path)
     values = {}
     for name in ("bump_pitch", "bump_pad"):
-        found = re.search(rf"^set {name} ([\d.]+)", text, re.M)
+        found = re.findall(rf"^set {name} ([\d.]+)", text, re.M)
         if not found:
             sys.exit(f"gen_bumps: no {name} in {path}")
-        values[name] = float(found.group(1))
+        values[name] = float(found[-1])
     return values
 
 
 def partition_width(lef_text):
-    found = re.search(r"MACRO wdec_partition\b.*?SIZE ([\d.]+) BY ([\d.]+)", lef_text, re.S)
+    found = re.search(rf"MACRO {PARTITION}\b.*?SIZE ([\d.]+) BY ([\d.]+)", lef_text, re.S)
     if not found:
-        sys.exit("gen_bumps: no SIZE of wdec_partition in the LEF")
+        sys.exit(f"gen_bumps: no SIZE of {PARTITION} in the LEF")
     return float(found.group(1))
 
 
@@ -47,7 +58,7 @@ def stripes(def_text):
 
 
 def column_line(def_text, units, width):
-    found = re.search(r"- u_part0 wdec_partition \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) N ", def_text)
+    found = re.search(rf"- u_part0 {PARTITION} \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) N ", def_text)
     if not found:
         sys.exit("gen_bumps: no u_part0 placed in R0 in the DEF")
     return int(found.group(1)) / units + width / 2

@@ -26,9 +26,10 @@ VIEW_CORNERS := slow typical fast
 PART_HANDOFF_LIBS := $(foreach view,$(VIEW_CORNERS),$(PART)/final_$(view).lib $(PART)/final_shift_$(view).lib)
 TOP_HANDOFF_LIBS := $(foreach view,$(VIEW_CORNERS),$(TOP)/final_$(view).lib $(TOP)/final_shift_$(view).lib)
 
-# the constraints and the manifest are written afresh each time, since they name the commit
+# the constraints and the manifest are written afresh each time, since they name the commit;
+# the hand-off is written for the release alone
 handoff: partition_final top_final $(TOP)/final.lef $(PART_HANDOFF_LIBS) $(TOP_HANDOFF_LIBS) $(HANDOFF_ARRIVALS)
-	rm -rf $(HANDOFF)
+	$(if $(filter-out release,$(PRODUCT)),$(error the hand-off is written for the release, not for PRODUCT=$(PRODUCT)))rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/wdec_partition
 	cp $(TOP)/final.gds $(HANDOFF)/auklet_wdec.gds
 	cp $(TOP)/final.lef $(HANDOFF)/auklet_wdec.lef

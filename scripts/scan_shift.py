@@ -97,14 +97,14 @@ def main():
     parser.add_argument("--level", choices=dft.LEVELS, required=True)
     parser.add_argument("--partition-netlist")
     parser.add_argument("--top-netlist")
-    parser.add_argument("--map", default="doc/scan_map.rst")
+    parser.add_argument("--map", default=dft.SCAN_MAP)
     parser.add_argument("--work", default=os.path.join(dft.BUILD, "dft"))
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
 
     # netlists and chains
-    partition_path = dft.choose_netlist("wdec_partition", arguments.partition_netlist)
-    top_path = dft.choose_netlist("auklet_wdec", arguments.top_netlist) if arguments.level == "auklet_wdec" else None
+    partition_path = dft.choose_netlist(dft.PARTITION, arguments.partition_netlist)
+    top_path = dft.choose_netlist(dft.TOP, arguments.top_netlist) if arguments.level == dft.TOP else None
     partition, top = dft.read_levels(partition_path, top_path)
     level = top or partition
     chains = dft.chain_table(partition, top)
@@ -133,7 +133,7 @@ def main():
     sources = dft.cell_models(arguments.work) + [dft.macro_model(), partition_path]
     if top_path:
         sources.append(top_path)
-        print("auklet_wdec: simulated with the partition netlist in each of the eight partitions")
+        print(f"{dft.TOP}: simulated with the partition netlist in each of the eight partitions")
     sources.append(bench)
     output = dft.simulate(work, "scan_shift_tb", sources, arguments.timeout)
     samples = {}

@@ -60,8 +60,7 @@ if {[info exists ::env(FLAT_SESSION)] && [info exists ::env(VIEWS_TABLE)]} {
     return
 }
 
-set top auklet_wdec
-set part wdec_partition
+source [file join [file dirname [info script]] levels.tcl]
 set out [setting VIEWS_OUT build/own/shift_views]
 set kit [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set corners [setting VIEWS_CORNERS {SS FF}]

@@ -20,11 +20,11 @@ report-clock-insertion:
 	done; exit $$status
 
 check-vt-share-final:
-	CHECK_DEF_wdec_partition=$(PART)/final.def CHECK_DEF_auklet_wdec=$(TOP)/final.def \
+	CHECK_DEF_$(PART_LEVEL)=$(PART)/final.def CHECK_DEF_$(TOP_LEVEL)=$(TOP)/final.def \
 	FLOW_PARTITION_LEF=$(PART)/final.lef ./scripts/check_vt_share.tcl
 
 check-floorplan-final:
-	status=0; for level in wdec_partition auklet_wdec; do \
+	status=0; for level in $(PART_LEVEL) $(TOP_LEVEL); do \
 		CHECK_LEVEL=$$level CHECK_DEF=$(BUILD)/$$level/final.def \
 		FLOW_PARTITION_LEF=$(PART)/final.lef FLOW_PARTITION_LIB=$(PART)/final_slow.lib \
 			./scripts/check_floorplan.tcl || status=1; \
@@ -46,13 +46,15 @@ signoff-build:
 	$(MAKE) --no-print-directory partition_final top_final
 
 signoff-partition:
-	signoff run signoff/wdec_partition.toml --record
+	signoff run signoff/$(PART_LEVEL).toml --record
 
 signoff-top:
-	signoff run signoff/auklet_wdec.toml --record
+	signoff run signoff/$(TOP_LEVEL).toml --record
 
+# the hand-off is written for the release alone
 SIGNOFF_STEPS := signoff-build signoff-partition signoff-top check-scan-final check-reset-x-final \
-	check-flat-timing check-macro-slack check-vt-share-final check-floorplan-final check-ir-bist check-handoff
+	check-flat-timing check-macro-slack check-vt-share-final check-floorplan-final check-ir-bist \
+	$(if $(filter release,$(PRODUCT)),check-handoff)
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS)

@@ -16,12 +16,12 @@ UNKNOWN = "'x"
 
 # width and idle value of each input, unknown for data that the design must ignore
 INPUTS = {
-    "auklet_wdec": {
+    dft.TOP: {
         "rst_n": (1, None), "test_mode": (1, "1'b0"), "scan_en": (1, "1'b0"), "scan_in": (48, "'0"),
         "west_in_valid": (1, "1'b0"), "west_in_dest": (3, None), "west_in_data": (256, None),
         "west_st_ready": (1, "1'b1"), "east_ready": (8, "'1"),
     },
-    "wdec_partition": {
+    dft.PARTITION: {
         "rst_n": (1, None), "test_mode": (1, "1'b0"), "scan_en": (1, "1'b0"), "scan_in": (5, "'0"),
         "in_valid": (1, "1'b0"), "in_header": (1, None), "in_data": (256, None), "out_ready": (1, "1'b1"),
         "bist_en": (1, "1'b0"), "bist_valid": (1, "1'b0"), "bist_write": (1, None), "bist_addr": (8, None),
@@ -31,8 +31,8 @@ INPUTS = {
 
 # control outputs, and those of them that must be 0 while nothing has been sent
 CONTROLS = {
-    "auklet_wdec": {"west_in_ready": 1, "west_st_valid": 1, "east_valid": 8},
-    "wdec_partition": {"in_credit": 1, "hdr_ready": 1, "out_valid": 1, "stat_idle": 1, "stat_fail": 8,
+    dft.TOP: {"west_in_ready": 1, "west_st_valid": 1, "east_valid": 8},
+    dft.PARTITION: {"in_credit": 1, "hdr_ready": 1, "out_valid": 1, "stat_idle": 1, "stat_fail": 2 * dft.LANES,
                        "stat_error": 4},
 }
 IDLE_ZERO = {"west_st_valid", "east_valid", "out_valid", "in_credit", "stat_fail", "stat_error"}
@@ -114,9 +114,9 @@ def main():
         sources += rtl_sources(arguments.level)
         print(f"{arguments.level}: RTL of designs/{arguments.level}.json")
     else:
-        sources.append(dft.choose_netlist("wdec_partition", arguments.partition_netlist))
-        if arguments.level == "auklet_wdec":
-            sources.append(dft.choose_netlist("auklet_wdec", arguments.top_netlist))
+        sources.append(dft.choose_netlist(dft.PARTITION, arguments.partition_netlist))
+        if arguments.level == dft.TOP:
+            sources.append(dft.choose_netlist(dft.TOP, arguments.top_netlist))
     bench = os.path.join(work, "x_check_tb.sv")
     testbench(bench, arguments.level)
     sources.append(bench)

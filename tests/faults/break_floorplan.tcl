@@ -2,8 +2,9 @@
 set level $::env(CHECK_LEVEL)
 set fault $::env(FAULT)
 set kit $::env(FLOW_HOME)/platforms/asap7
+source scripts/levels.tcl
 if {![info exists ::env(FLOW_PARTITION_LEF)]} {
-    set ::env(FLOW_PARTITION_LEF) build/wdec_partition/wdec_partition.lef
+    set ::env(FLOW_PARTITION_LEF) build/$part/$part.lef
 }
 
 read_lef $kit/lef/asap7_tech_1x_201209.lef
@@ -11,7 +12,7 @@ foreach vt {R L SL} {
     read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $kit/lef/fakeram7_256x32.lef
-if {$level eq "auklet_wdec"} {
+if {$level eq $top} {
     read_lef $::env(FLOW_PARTITION_LEF)
 }
 read_def $::env(CHECK_DEF)
@@ -97,7 +98,7 @@ switch $fault {
         $cell setLocation [expr {[$box xMax] + 54}] [expr {[$box yMin] + 270}]
     }
     pin_wrong_side {
-        set name [expr {$level eq "wdec_partition" ? "out_valid" : "east_valid\[0\]"}]
+        set name [expr {$level eq $part ? "out_valid" : "east_valid\[0\]"}]
         move_pin $name [$die xMin] [expr {([$die yMin] + [$die yMax]) / 2}]
     }
     pin_wrong_layer {

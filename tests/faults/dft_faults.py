@@ -75,10 +75,10 @@ CASES = {
 
 def command(check, netlist, folder, placement):
     if check == "scan_shift":
-        return ["python3", "scripts/scan_shift.py", "--level", "wdec_partition", "--partition-netlist", netlist,
+        return ["python3", "scripts/scan_shift.py", "--level", dft.PARTITION, "--partition-netlist", netlist,
                 "--map", os.path.join(folder, "scan_map.rst"), "--work", folder]
     if check == "x_check":
-        return ["python3", "scripts/x_check.py", "--level", "wdec_partition", "--view", "netlist",
+        return ["python3", "scripts/x_check.py", "--level", dft.PARTITION, "--view", "netlist",
                 "--partition-netlist", netlist, "--work", folder]
     return ["python3", "scripts/gen_scan_map.py", "--partition-netlist", netlist,
             "--partition-def", placement, "--output", os.path.join(folder, "scan_map_fault.rst")]
@@ -90,10 +90,10 @@ def main():
     parser.add_argument("--partition-netlist")
     arguments = parser.parse_args()
 
-    source_netlist = dft.choose_netlist("wdec_partition", arguments.partition_netlist)
+    source_netlist = dft.choose_netlist(dft.PARTITION, arguments.partition_netlist)
     placement = os.path.splitext(source_netlist)[0] + ".def"
     os.makedirs(WORK, exist_ok=True)
-    original = os.path.join(WORK, "wdec_partition.v")
+    original = os.path.join(WORK, f"{dft.PARTITION}.v")
     shutil.copyfile(source_netlist, original)
     with open(original) as handle:
         text = handle.read()
@@ -111,7 +111,7 @@ def main():
         folder = os.path.join(WORK, case)
         os.makedirs(folder, exist_ok=True)
         shutil.copyfile(os.path.join(WORK, "scan_map.rst"), os.path.join(folder, "scan_map.rst"))
-        netlist = os.path.join(folder, "wdec_partition.v")
+        netlist = os.path.join(folder, f"{dft.PARTITION}.v")
         with open(netlist, "w") as handle:
             handle.write(make(text, partition))
         result = subprocess.run(command(check, netlist, folder, placement), capture_output=True, text=True)

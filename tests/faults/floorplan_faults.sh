@@ -31,7 +31,7 @@ judge() {
 }
 
 # faults planted in the layout
-if [ "$level" = wdec_partition ]; then
+if [ "$level" = "${PART_LEVEL:-wdec_partition}" ]; then
     faults="macro_turned:macros/orientation macro_outside:macros/inside_core macro_lifted:macros/flush
             cell_in_keepout:keepout pin_wrong_side:pins/sides pin_wrong_layer:pins/layers
             chain_cut:scan/chain2 chains_joined:scan/chain0 core_widened:utilization"

@@ -17,8 +17,10 @@ layout_tool = shlex.split(os.environ.get("OWN_TCL", ""))
 if not layout_tool:
     sys.exit("OWN_TCL must give the command that runs the timing and drop checks")
 os.makedirs(arguments.out, exist_ok=True)
-part = "build/wdec_partition"
-top = "build/auklet_wdec"
+part_level = os.environ.get("PART_LEVEL", "wdec_partition")
+top_level = os.environ.get("TOP_LEVEL", "auklet_wdec")
+part = f"build/{part_level}"
+top = f"build/{top_level}"
 
 
 def run(name, command, environment):
@@ -42,7 +44,7 @@ slvt_def = os.path.join(arguments.out, "slvt_swapped.def")
 timing = r"worst (?:slack )?(-?[\d.]+) ps"
 share = r"([\d.]+)% SLVT"
 drop = r"([\d.]+)% of"
-vt_defs = {"CHECK_DEF_wdec_partition": f"{part}/final.def", "CHECK_DEF_auklet_wdec": f"{top}/final.def",
+vt_defs = {f"CHECK_DEF_{part_level}": f"{part}/final.def", f"CHECK_DEF_{top_level}": f"{top}/final.def",
            "FLOW_PARTITION_LEF": f"{part}/final.lef"}
 flat_session = {"FLAT_MODES": "func", "FLAT_CORNERS": "SS"}
 faults = {
@@ -62,13 +64,13 @@ faults = {
         item="slvt_share/design", pattern=share, lower_is_worse=False, same_figure=True),
     "slvt_extra_cells": dict(
         command=["openroad", "-no_init", "-no_splash", "-exit", "scripts/check_vt_share.tcl"],
-        clean=vt_defs, fault=vt_defs | {"CHECK_DEF_wdec_partition": slvt_def},
-        item="slvt_share/wdec_partition", pattern=share, lower_is_worse=False),
+        clean=vt_defs, fault=vt_defs | {f"CHECK_DEF_{part_level}": slvt_def},
+        item=f"slvt_share/{part_level}", pattern=share, lower_is_worse=False),
     "ir_macro_power_tenfold": dict(
         command=layout_tool + ["scripts/check_ir_bist.tcl"],
-        clean={"IR_LEVEL": "wdec_partition", "IR_OUT": os.path.join(arguments.out, "ir_clean")},
-        fault={"IR_LEVEL": "wdec_partition", "IR_OUT": os.path.join(arguments.out, "ir_fault"), "IR_MACRO_MW": "15"},
-        item="drop/VDD/wdec_partition", pattern=drop, lower_is_worse=False),
+        clean={"IR_LEVEL": part_level, "IR_OUT": os.path.join(arguments.out, "ir_clean")},
+        fault={"IR_LEVEL": part_level, "IR_OUT": os.path.join(arguments.out, "ir_fault"), "IR_MACRO_MW": "15"},
+        item=f"drop/VDD/{part_level}", pattern=drop, lower_is_worse=False),
 }
 chosen = arguments.faults or list(faults)
 unknown = [name for name in chosen if name not in faults]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes a copy of a partition netlist in which every read data bit of one table macro passes a chain of delay cells."""
 import argparse
+import os
 import re
 import sys
 
@@ -9,6 +10,7 @@ parser.add_argument("netlist")
 parser.add_argument("output")
 parser.add_argument("--stages", type=int, default=4)
 parser.add_argument("--cell", default="HB4xp67_ASAP7_75t_R")
+parser.add_argument("--module", default=os.environ.get("PART_LEVEL", "wdec_partition"))
 arguments = parser.parse_args()
 
 text = open(arguments.netlist).read()
@@ -46,9 +48,9 @@ start, end = macro.span(2)
 text = text[:start] + new_pins + text[end:]
 
 # declarations after the module header, cells before its end
-header = re.search(r"^module\s+wdec_partition\s*\(.*?\);\n", text, re.M | re.S)
+header = re.search(rf"^module\s+{arguments.module}\s*\(.*?\);\n", text, re.M | re.S)
 if not header:
-    sys.exit("no module wdec_partition")
+    sys.exit(f"no module {arguments.module}")
 text = text[:header.end()] + "".join(f" wire {wire};\n" for wire in wires) + text[header.end():]
 closing = text.index("endmodule", header.end())
 text = text[:closing] + "\n".join(cells) + "\n" + text[closing:]
