@@ -666,6 +666,45 @@ top die                     340.038 x 424.980       144,510
 channel between partitions  2.040 and 2.232
 ==========================  ======================  ===========
 
+Two-lane derivative
+^^^^^^^^^^^^^^^^^^^
+
+The first synthesis of ``wdec_partition_l2`` gave 34,058 cells of
+4,749.1 um2 and four macros, 6,125.0 um2 in all, so the core needs
+9,570 um2 at 64% utilization. The derivative keeps the four-lane
+arrangement: the shared units in a west strip, then macro A of lane 0, the
+lane's logic, the back-to-back B and A macros of lanes 0 and 1, lane 1's
+logic and its B macro, and the packer in an east strip.
+
+The die's height is the column of eight partitions, so the partition is
+made as short as it can be. With two lanes only one wall of back-to-back
+macros stands in the core, and 551 nets cross it, which M5 and M6 carry over
+the macros. Cores of 184 down to 156 rows were taken through routing
+(pl01), and all of them routed with no overflow and no violation and closed
+timing in the flow. 156 rows (42.12 um) is the least that holds an upright
+macro (42 um), so the macro sets the height. The core is then 227.232 um
+wide for the same area. The west strip of 132.786 um and the east strip of
+9.882 um keep the four-lane layout's density for the shared units and the
+packer, and the two lanes share the rest at a pitch of 42.282 um. With the
+four-lane margins (1.08 um west and east, 0.54 um north and south) the
+partition's die is 229.392 x 43.200 um.
+
+The top follows the four-lane rules. Eight partitions and seven channels of
+at most 2.4 um with 1.08 um margins need 364.56 um, and a die 1.25 times as
+tall as it is wide on the row and site grid is then 291.654 x 364.500 um
+(106,308 um2). That height leaves channels of 2.160 um at a partition pitch
+of 45.360 um, a multiple of the M4 pitch, and a west strip of 55.782 um for
+the top's logic (26,204 cells, about 3,800 um2) beside the 4.32 um east strip.
+
+==========================  ======================  ===========
+Derivative outline          Size (um)               Area (um2)
+==========================  ======================  ===========
+partition die               229.392 x 43.200        9,910
+partition core              227.232 x 42.120        9,571
+top die                     291.654 x 364.500       106,308
+channel between partitions  2.160
+==========================  ======================  ===========
+
 Size
 ~~~~
 
