@@ -59,9 +59,9 @@
       "+test=reset",
       "+test=stalls +seed=1",
       "+test=bist_fault +fault=sa0 +fault_macro=0.0.a +fault_word=0 +fault_bit=0",
-      "+test=bist_fault +fault=sa1 +fault_macro=7.3.b +fault_word=255 +fault_bit=31",
+      "+test=bist_fault +fault=sa1 +fault_macro=7.1.b +fault_word=255 +fault_bit=31",
       "+test=bist_fault +fault=rise +fault_macro=3.1.b +fault_word=128 +fault_bit=17",
-      "+test=bist_fault +fault=couple +fault_macro=5.2.a +fault_word=12 +fault_aggressor=77 +fault_bit=5",
+      "+test=bist_fault +fault=couple +fault_macro=5.0.a +fault_word=12 +fault_aggressor=77 +fault_bit=5",
       "+test=bist_fault +fault=fall +fault_macro=all +fault_word=9 +fault_bit=30"
     ]
   },

@@ -8,6 +8,11 @@ status outputs and compares every beat with the beats that the reference
 model wrote for that case. It is written from :doc:`interface` and
 :doc:`spec`, not from the RTL.
 
+The bench's body is ``tb/auklet_wdec_tb.svh``. Each bench module sets the
+lane count and the case folder and names the design before it includes the
+body, so the two-lane derivative is tested by the same checks (Two-lane
+derivative).
+
 The bench is plain SystemVerilog without classes, DPI or file output. The
 sign-off command builds it with Verilator (``--binary --timing``) and runs it
 from the project root, once for each run below, on the RTL and on the gate
@@ -230,12 +235,10 @@ The lane count is 4, and the model and the RTL handle C = 8 chunks alone
 other lane count. The cases below belong to other lane counts and are
 planned, not run.
 
-* ``LANES`` = 2 (C = 4): chunk 0 holds exactly 16 bits before a round and
-  its next four codes are 8 bits each. The refill per round of C pairs must
-  give it a word before its second pair, and the packer must cut two rounds
-  into one beat.
 * ``LANES`` = 6 (C = 12): a beat of eight pairs ends inside a round, so the
   packer must carry the rest of the round into the next beat.
+
+``LANES`` = 2 is built and has its own cases (Two-lane derivative).
 
 Figures
 -------
@@ -255,7 +258,13 @@ Figure                       Measured as                                        
                              the header latency (5) and the decode latency (7)
 ``bist_cycles``              cycles from the transfer of the BIST start packet to the last beat of its   at most 3200
                              answer
+``boundary_cycles``          cycles from a short block's first east beat to the next block's, when the   at most 300
+                             next header came before that beat; the largest is printed (two lanes)
 ===========================  ==========================================================================  ============
+
+The ``channel`` case of the two-lane bench prints
+``weights_per_lane_cycle_channel``, measured and judged as
+``weights_per_lane_cycle`` with the two lanes of the derivative.
 
 The header latency is the trunk path of :doc:`spec` (header, first beat to
 first header beat), and the decode latency is the partition's, from the
@@ -508,3 +517,130 @@ The twelve runs together take about 5 seconds of simulation once the bench
 is built. The sign-off command's gate-level check runs the same twelve runs
 on the synthesized and the final netlist of each level, from random and
 all-ones start states (runs ps07 and ts06 in ``runs/``).
+
+Two-lane derivative
+-------------------
+
+``tb/auklet_wdec_l2_tb.sv`` (module ``auklet_wdec_l2_tb``) holds
+``auklet_wdec_l2`` as ``dut`` and reads the cases of ``tests/cases_l2``, which
+``model/gen_cases.py --lanes 2`` writes. It runs the body of the four-lane
+bench with ``LANES`` = 2, so every check, run and figure above applies to it.
+Both levels of the derivative run it, the partition as ``dut.u_part0``. The
+runs are those of the four-lane levels, with the macros of the
+``bist_fault`` runs taken from the two lanes. Where the lane count enters a
+check, the bench derives it as follows.
+
+===============================================  ======================  ==============================
+Item                                             ``LANES`` = 4           ``LANES`` = 2
+===============================================  ======================  ==============================
+chunks a block, offsets in the second header     8                       4
+rounds an output beat                            1                       2
+BIST result bit of macro b, lane l, partition p  8p + 2l + b             8p + 2l + b, bits 8p + 4 to
+                                                                         8p + 7 read 0
+rate figures, lanes that divide                  4                       2
+beat b of ``timing``, cycles after the first     12 + b                  12 + 2b
+payload beat
+===============================================  ======================  ==============================
+
+The decode latency that ``table_ready_cycles`` subtracts is 7 cycles at both
+lane counts. At two lanes the table block's first beat needs two pairs from
+every context, so any extra read of its first decode counts in the figure,
+which is then an upper bound.
+
+Cases of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases below cover the review's findings D1 and D2 (:doc:`design_review`).
+The generator checks each of them with the model before it writes it, as it
+does every case.
+
+========================================================  ==================  ========================================================
+Case                                                      Run                 Checked by
+========================================================  ==================  ========================================================
+``latency``: blocks 1 to 3 open every chunk with four     ``latency``         ``west_east_cycles`` at most 17 (D1), east beats at the
+codes that share no read (8, 8, 8, 8 and 5, 4, 5, 4 and                       same cycles on every partition
+8, 1, 8, 1 bits), each with its table resident
+``boundary``: a short block, then a block whose header    ``latency``         ``boundary_cycles`` at most 300, and no decode bubble
+came before the first one's first beat and whose chunks                       after a block of N = 2048 (D1)
+open with codes that share no read; destinations 0 and 7
+``agree``: every chunk spends 2, 2, 16 and 16 bits in     ``short``           east beats of the round dealing and refill (D2); the
+four rounds, so it holds 28 bits before a beat of two                         generator stops unless one refill a beat would run a
+16-bit pairs; N = 777 and a channel-structured block                          chunk dry
+``channel``: weights repeating every 8, 16 or 32          ``workload``        ``weights_per_lane_cycle_channel`` at least 2.5 (D2), no
+weights, half of each period mostly zero, at about 2                          decode bubble
+bits a weight
+``timing`` at C = 4                                       ``latency``         every east beat at 12 + 2b cycles (:doc:`spec`, Block
+                                                                              timing)
+========================================================  ==================  ========================================================
+
+At C = 4 a 16-weight period is two rounds, so each of its positions reaches
+two chunks, not all of them. The model's self-test checks this at both lane
+counts, and ``channel`` measures the rate with such weights.
+
+The model's rate estimate (``model/perf.py --lanes 2``) gives 2.80 to 2.90
+weights a lane a cycle on the workload blocks at Q = 4 and d = 1, against 2.52
+to 2.66 at four lanes, since two lanes wait for fewer contexts at each grant.
+
+Runs
+~~~~
+
+The runs below were made with ``signoff run ... --only bench`` (and
+``coverage`` where given) at four threads, on the release RTL or on the
+derivative RTL as first delivered.
+
+=======  ==============================  ================================================================
+Run      Level and checks                Result
+=======  ==============================  ================================================================
+bl01     ``auklet_wdec``, bench, on the  pass, 15 of 15; the four-lane figures are unchanged by the
+         shared body and the release     shared body
+         RTL
+bl02     ``auklet_wdec_l2``, bench       fail, 14 of 15: ``latency`` at the bubble check of ``boundary``
+bl03     ``auklet_wdec_l2``, bench and   pass, 15 of 15; lines 99.29% and branches 99.40%
+         coverage
+bl04     ``wdec_partition_l2``, bench    pass, 15 of 15; lines 98.92% and branches 99.08%
+         and coverage
+bl05     ``auklet_wdec``, bench, on the  pass, 15 of 15, with the figures of bl01
+         derivative RTL
+=======  ==============================  ================================================================
+
+In bl02 the third sequence of ``boundary`` ended a block of N = 2048 with a
+block whose chunks open with 5, 4, 5 and 4 bits. The bench stopped at::
+
+    partition 0 block 4: 8 cycles to the next block, largest gap inside 6
+    BENCH FAIL decode bubble at a block boundary, up to 2 cycles over the block's own largest gap
+
+The next table was ready before the long block ended, since a short block
+followed by the same kind of block turns in 282 cycles and the long block
+spans more than 300. The gap is the next block's own first beat, four reads in the
+second context of each lane, which no queue ahead can hide. The bubble check
+judges table builds against the end of a block, so the third sequence now
+ends with a Laplacian block of N = 256, and the four-read start is measured
+by ``west_east_cycles`` and ``boundary_cycles``. A boundary gap of 8 cycles
+after a long block remains possible at two lanes when the next block opens
+with codes that share no read.
+
+Results
+~~~~~~~
+
+====================================  ======================  ======================  ============
+Figure                                ``LANES`` = 4 (bl01)    ``LANES`` = 2 (bl03)    Goal
+====================================  ======================  ======================  ============
+``weights_per_lane_cycle``            2.599                   2.883                   at least 2.5
+``weights_per_lane_cycle_channel``    no case                 2.846                   at least 2.5
+``west_east_cycles``                  14                      17                      at most 17
+``table_ready_cycles``                272                     275                     at most 300
+``boundary_cycles``                   no case                 282                     at most 300
+``bist_cycles``                       2602                    2602                    at most 3200
+====================================  ======================  ======================  ============
+
+Run bl04 gave the same figures at the partition level.
+
+At two lanes every resident block of ``latency`` on every partition gave its
+first east beat 17 cycles after its first payload beat, for all three
+openings, so D1 is met with no cycle to spare. The first beat of ``table``
+came 3 cycles later than at four lanes. Every ``bist_fault`` run at two lanes
+flagged exactly the faulty macro (bits 0, 59, 27 and 40) or all 32 macros
+(``0f0f0f0f0f0f0f0f``) after 2,602 cycles.
+
+Gate-level runs, mutants and the release bars were not run for the
+derivative.

@@ -8,8 +8,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_cases as gc
 import wdec_model as wm
 
-LANES = 4
-
 
 class Context:
     def __init__(self, chunk):
@@ -186,7 +184,7 @@ class Partition:
         while beats < total_beats:
             if cycle > limit:
                 raise RuntimeError("decode model hangs")
-            for lane in range(LANES):
+            for lane in range(wm.LANES):
                 self.read(self.contexts[2 * lane + cycle % 2], cycle)
             if self.pack(cycle):
                 beats += 1
@@ -200,7 +198,7 @@ def rate(blocks, depth, delay=0):
     partition = Partition(blocks, depth, delay)
     cycles = partition.run()
     weights = sum(b.weights for b in blocks)
-    return weights / (cycles * LANES), cycles, weights / max(1, partition.useful_reads)
+    return weights / (cycles * wm.LANES), cycles, weights / max(1, partition.useful_reads)
 
 
 def workload(kind, seed, count=4, size=4096):
@@ -232,7 +230,9 @@ def main():
     parser.add_argument("--delays", default="0,1", help="extra cycles from grant to word")
     parser.add_argument("--seeds", type=int, default=3, help="workloads of each kind")
     parser.add_argument("--target", type=float, default=2.5)
+    parser.add_argument("--lanes", type=int, default=4)
     args = parser.parse_args()
+    wm.set_lanes(args.lanes)
 
     sets = {}
     for kind in ("laplacian", "channel"):

@@ -213,7 +213,7 @@ def test_errors():
     # no-code window gives codebook[0] and skips 8 bits
     lengths = [0] * 16
     lengths[3] = 1
-    words = [[0xFF000000]] + [[]] * 7
+    words = [[0xFF000000]] + [[]] * (wm.CHUNKS - 1)
     block = gc.custom_block(rng, [3, 3], lengths, 0, words, "error")
     header = wm.parse_header(*block.header_beats())
     weights, flags = wm.decode_block(header, block.payload)
@@ -221,12 +221,36 @@ def test_errors():
     check(flags == 1 << wm.FLAG_OVERRUN, "no-code window flag")
 
 
+def test_joined_rounds(rng):
+    # a beat of several rounds: the dry block decodes with a refill every round only
+    for channel in range(4):
+        block = gc.dry_block(rng, channel)
+        header = wm.parse_header(*block.header_beats())
+        weights, flags = wm.decode_block(header, block.payload)
+        check(weights == expected_weights(block) and flags == 0, f"dry block {channel}: round trip")
+        found = gc.beat_refill_dry(block)
+        if wm.CHUNKS < wm.PAIRS_PER_BEAT:
+            check(found is not None, f"dry block {channel}: no chunk dry with one refill a beat")
+        else:
+            check(found is None, f"dry block {channel}: a refill a beat is a refill a round at C = 8")
+
+    # a pattern of 16 weights reaches every chunk at C = 8 and two chunks at C = 4
+    reached = [set() for _ in range(wm.PAIRS_PER_BEAT)]
+    for pair in range(64 * wm.PAIRS_PER_BEAT):
+        reached[pair % wm.PAIRS_PER_BEAT].add(wm.chunk_of_pair(pair))
+    wanted = wm.CHUNKS if wm.CHUNKS == wm.PAIRS_PER_BEAT else 2
+    check(all(len(chunks) == wanted for chunks in reached), f"16-weight pattern reaches {reached}")
+
+
 def main():
-    rng = random.Random(2024)
-    for test in (test_code_lengths, test_table, test_round_trip, test_held_bound, test_stream):
-        test(rng)
-    test_bist()
-    test_errors()
+    for lanes in (4, 2):
+        wm.set_lanes(lanes)
+        rng = random.Random(2024)
+        for test in (test_code_lengths, test_table, test_round_trip, test_held_bound, test_stream,
+                     test_joined_rounds):
+            test(rng)
+        test_bist()
+        test_errors()
     if failures:
         print(f"{len(failures)} checks failed")
         sys.exit(1)

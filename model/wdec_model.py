@@ -1,7 +1,8 @@
 import os
 from dataclasses import dataclass, field
 
-CHUNKS = 8
+LANES = 4
+CHUNKS = 2 * LANES
 PAIRS_PER_BEAT = 8
 MAX_LENGTH = 8
 SYMBOLS = 16
@@ -29,8 +30,22 @@ FLAG_KIND = 33
 MASK64 = (1 << 64) - 1
 
 
+def set_lanes(lanes):
+    # the second header beat holds at most 16 offsets
+    global LANES, CHUNKS
+    if not 1 <= lanes <= 8:
+        raise ValueError(f"no stream format for LANES = {lanes}")
+    LANES = lanes
+    CHUNKS = 2 * lanes
+
+
 def partition_flag(partition, flag):
     return 1 << (4 * partition + flag)
+
+
+def macro_flag(partition, lane, table):
+    # BIST result bit of a macro, table a = 0 and b = 1, at any lane count
+    return 1 << (8 * partition + 2 * lane + table)
 
 
 def describe_flags(flags):

@@ -1,0 +1,1073 @@
+  localparam int PARTS = 8;
+  localparam int CHUNKS = 2 * LANES;
+  localparam int ROUNDS_A_BEAT = 8 / CHUNKS;
+  localparam bit JOINED_ROUNDS = ROUNDS_A_BEAT > 1;
+  localparam int MAX_WEST = 16384;
+  localparam int MAX_EAST = 8192;
+  localparam int MAX_STATUS = 4096;
+  localparam int MAX_BLOCKS = 1024;
+  localparam int MAX_CONFIG = 2048;
+
+  // reset table of the interface chapter
+  localparam int RESET_CYCLES = 8;
+  localparam int RESET_CLEAR_CYCLES = 6;
+  localparam int READY_AFTER_RESET = 8;
+
+  // header latency: the trunk path of the specification (header, first beat to
+  // first header beat); decode latency: table-ready flag to first east beat
+  localparam int HEADER_LATENCY = 5;
+  localparam int DECODE_LATENCY = 7;
+
+  // block timing of the specification: beat b of a block of 2-bit codes passes
+  // TIMING_FIRST_BEAT + b x TIMING_BEAT_CYCLES cycles after its first payload beat, one
+  // round a cycle
+  localparam int TIMING_FIRST_BEAT = 12;
+  localparam int TIMING_BEAT_CYCLES = ROUNDS_A_BEAT;
+
+  // BIST timing from the specification: 16 idle cycles before bist_en, the first
+  // operation 4 cycles later, 2,560 operations and 16 cycles for the last compare.
+  // a table build writes 256 entries, one a cycle, and the run waits for it
+  localparam int BIST_MIN_CYCLES = 16 + 4 + 2560 + 16;
+  localparam int BIST_MAX_CYCLES = 3200;
+  localparam int TABLE_ENTRIES = 256;
+
+  localparam int BARRIER_IDLE = 64;
+  localparam int STALL_LIMIT = 8000;
+  localparam int BUBBLE_BLOCK_CYCLES = 300;
+  localparam real RATE_GOAL = 2.5;
+
+  localparam int READY_FULL = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_HOLD = 2;
+
+  logic clk;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [47:0] scan_in;
+  wire [47:0] scan_out;
+  logic west_in_valid;
+  wire west_in_ready;
+  logic [2:0] west_in_dest;
+  logic [255:0] west_in_data;
+  wire west_st_valid;
+  logic west_st_ready;
+  wire [63:0] west_st_data;
+  wire [7:0] east_valid;
+  logic [7:0] east_ready;
+  wire [1023:0] east_data;
+
+  `WDEC_TB_DUT dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .west_in_valid(west_in_valid),
+    .west_in_ready(west_in_ready),
+    .west_in_dest(west_in_dest),
+    .west_in_data(west_in_data),
+    .west_st_valid(west_st_valid),
+    .west_st_ready(west_st_ready),
+    .west_st_data(west_st_data),
+    .east_valid(east_valid),
+    .east_ready(east_ready),
+    .east_data(east_data)
+  );
+
+  // clock
+  real period_ns;
+  real sample_ns;
+
+  initial begin
+    real period;
+    real high;
+
+    period = 0.909;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.909;
+    high = $rtoi(period * 500.0 + 0.5) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(period - high) clk = 1'b1;
+      #(high) clk = 1'b0;
+    end
+  end
+
+  // vectors
+  logic [263:0] west_mem [0:MAX_WEST-1];
+  logic [127:0] east_mem [0:PARTS*MAX_EAST-1];
+  logic [63:0] status_mem [0:MAX_STATUS-1];
+  logic [31:0] count_mem [0:9];
+  int west_lines;
+  int east_total [PARTS];
+  int status_total;
+  string case_name;
+
+  // per-destination framing
+  int block_count [PARTS];
+  int payload_block [PARTS];
+  int payload_left [PARTS];
+  bit payload_active [PARTS];
+  bit header_second [PARTS];
+  int beats_declared [PARTS];
+  int beats_due [PARTS];
+  int weights_declared [PARTS];
+  int first_west_cycle [PARTS];
+
+  int block_words [PARTS*MAX_BLOCKS];
+  int block_beats [PARTS*MAX_BLOCKS];
+  int block_first_beat [PARTS*MAX_BLOCKS];
+  bit block_last [PARTS*MAX_BLOCKS];
+  bit block_resident [PARTS*MAX_BLOCKS];
+  int block_header_cycle [PARTS*MAX_BLOCKS];
+  int block_payload_cycle [PARTS*MAX_BLOCKS];
+  int block_east_cycle [PARTS*MAX_BLOCKS];
+
+  // received beats
+  int east_count [PARTS];
+  int east_block [PARTS];
+  int beat_cycle [PARTS*MAX_EAST];
+  int status_count;
+  bit [7:0] east_held;
+  logic [127:0] east_held_data [PARTS];
+  bit status_held;
+  logic [63:0] status_held_data;
+
+  // configuration packets
+  int config_count;
+  int config_cycle [MAX_CONFIG];
+  int answer_cycle [MAX_CONFIG];
+  logic [7:0] config_opcode [MAX_CONFIG];
+  int config_header_cycle [MAX_CONFIG];
+  int last_header_cycle;
+  bit suspect_taken;
+  bit bist_pending;
+  int bist_config;
+
+  // driver and run state
+  bit drive_valid;
+  logic [2:0] drive_dest;
+  logic [255:0] drive_data;
+  bit drive_rst_n;
+  bit west_accepted;
+  bit case_active;
+  bit random_gaps;
+  int ready_mode;
+  int phase_start;
+  int current_item;
+  int west_waits;
+  int cycle_count;
+  int cycle_limit;
+  int last_progress;
+  int low_edges;
+  int high_edges;
+  bit quiet_required;
+  logic [31:0] random_state;
+  string test_name;
+
+  // memory fault of the macro model, if any, and the result packet it must give
+  string fault_kind;
+  string fault_macro;
+  logic [63:0] fault_result;
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  task automatic fail(string message);
+    $display("BENCH FAIL %s (case %s, cycle %0d)", message, case_name, cycle_count);
+    $finish;
+    forever @(posedge clk);
+  endtask
+
+  // BIST result bit of the macro of partition p, lane l and table t (a = 0, b = 1), the same
+  // at every lane count; the bits of lanes that a partition lacks read 0
+  function automatic int macro_bit(int part, int lane, int table_b);
+    return 8 * part + 2 * lane + table_b;
+  endfunction
+
+  task automatic choose_fault();
+    int part;
+    int lane;
+    byte letter;
+
+    fault_kind = "none";
+    fault_macro = "";
+    fault_result = '0;
+    if (!$value$plusargs("fault=%s", fault_kind))
+      return;
+    if (!$value$plusargs("fault_macro=%s", fault_macro))
+      fail("a fault needs +fault_macro");
+    if (fault_macro == "all") begin
+      for (int p = 0; p < PARTS; p++)
+        for (int l = 0; l < LANES; l++)
+          for (int t = 0; t < 2; t++)
+            fault_result[macro_bit(p, l, t)] = 1'b1;
+    end else begin
+      if (fault_macro.len() != 5 || fault_macro.getc(1) != "." || fault_macro.getc(3) != ".")
+        fail({"fault_macro ", fault_macro, " is not P.L.T"});
+      part = fault_macro.getc(0) - "0";
+      lane = fault_macro.getc(2) - "0";
+      letter = fault_macro.getc(4);
+      if (part < 0 || part >= PARTS || lane < 0 || lane >= LANES || (letter != "a" && letter != "b"))
+        fail({"fault_macro ", fault_macro, " names no macro"});
+      fault_result[macro_bit(part, lane, letter == "b" ? 1 : 0)] = 1'b1;
+    end
+    $display("fault %s in macro %s: every BIST result must be %016h", fault_kind, fault_macro, fault_result);
+  endtask
+
+  // vector loading
+  task automatic load_case(string name);
+    string folder;
+    string path;
+    int handle;
+    int limit;
+    int all_east;
+
+    case_name = name;
+    folder = {CASE_FOLDER, name, "/"};
+    path = {folder, "counts.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      fail({"missing vectors ", path});
+    $fclose(handle);
+    $readmemh(path, count_mem);
+
+    west_lines = count_mem[0];
+    status_total = count_mem[9];
+    if (west_lines > MAX_WEST || status_total > MAX_STATUS)
+      fail("case larger than the bench's arrays");
+    if (west_lines > 0)
+      $readmemh({folder, "west.hex"}, west_mem);
+    if (status_total > 0)
+      $readmemh({folder, "status.hex"}, status_mem);
+
+    // the cases hold fault-free answers: a BIST result then names the faulty macros
+    if (fault_kind != "none")
+      for (int i = 0; i + 1 < status_total; i += 2)
+        if (status_mem[i][63:56] == 8'h02)
+          status_mem[i + 1] = fault_result;
+
+    all_east = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      east_total[p] = count_mem[1 + p];
+      if (east_total[p] > MAX_EAST)
+        fail("case larger than the bench's arrays");
+      if (east_total[p] > 0)
+        $readmemh($sformatf("%seast%0d.hex", folder, p), east_mem, p * MAX_EAST);
+      all_east = all_east + east_total[p];
+    end
+
+    limit = 20000 + 10 * west_lines + 4 * all_east + 40 * status_total;
+    if (ready_mode != READY_FULL || random_gaps)
+      limit = 4 * limit;
+    cycle_limit = cycle_count + limit;
+  endtask
+
+  task automatic clear_tracking();
+    for (int p = 0; p < PARTS; p++) begin
+      block_count[p] = 0;
+      payload_block[p] = 0;
+      payload_left[p] = 0;
+      payload_active[p] = 1'b0;
+      header_second[p] = 1'b0;
+      beats_declared[p] = 0;
+      beats_due[p] = 0;
+      weights_declared[p] = 0;
+      first_west_cycle[p] = -1;
+      east_count[p] = 0;
+      east_block[p] = 0;
+      east_held_data[p] = '0;
+    end
+    east_held = '0;
+    status_held = 1'b0;
+    status_held_data = '0;
+    status_count = 0;
+    config_count = 0;
+    last_header_cycle = -1;
+    suspect_taken = 1'b0;
+    bist_pending = 1'b0;
+    bist_config = 0;
+    current_item = 0;
+    west_waits = 0;
+  endtask
+
+  // framing of one accepted west beat
+  task automatic start_payloads(int dest);
+    int base;
+    int pending;
+    int block;
+
+    base = dest * MAX_BLOCKS;
+    while (!payload_active[dest]) begin
+      pending = block_count[dest] - payload_block[dest];
+      block = payload_block[dest];
+      if (pending >= 2 || (pending == 1 && block_last[base + block])) begin
+        if (block_words[base + block] == 0) begin
+          beats_due[dest] = beats_due[dest] + block_beats[base + block];
+          payload_block[dest] = block + 1;
+        end else begin
+          payload_left[dest] = (block_words[base + block] + 7) / 8;
+          payload_active[dest] = 1'b1;
+        end
+      end else begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic west_beat(int dest, logic [255:0] data);
+    int base;
+    int block;
+    int weights;
+
+    base = dest * MAX_BLOCKS;
+    if (first_west_cycle[dest] < 0)
+      first_west_cycle[dest] = cycle_count;
+    if (header_second[dest]) begin
+      header_second[dest] = 1'b0;
+      block_count[dest] = block_count[dest] + 1;
+      start_payloads(dest);
+    end else if (payload_active[dest]) begin
+      block = payload_block[dest];
+      if (block_payload_cycle[base + block] < 0)
+        block_payload_cycle[base + block] = cycle_count;
+      payload_left[dest] = payload_left[dest] - 1;
+      if (payload_left[dest] == 0) begin
+        beats_due[dest] = beats_due[dest] + block_beats[base + block];
+        payload_block[dest] = block + 1;
+        payload_active[dest] = 1'b0;
+        start_payloads(dest);
+      end
+    end else if (data[255:252] == 4'h1) begin
+      block = block_count[dest];
+      if (block >= MAX_BLOCKS)
+        fail("more blocks than the bench's arrays");
+      weights = data[231:216];
+      block_words[base + block] = data[215:200];
+      block_beats[base + block] = (weights + 15) / 16;
+      block_first_beat[base + block] = beats_declared[dest];
+      block_last[base + block] = data[248];
+      block_resident[base + block] = 1'b0;
+      block_header_cycle[base + block] = cycle_count;
+      block_payload_cycle[base + block] = -1;
+      block_east_cycle[base + block] = -1;
+      last_header_cycle = cycle_count;
+      beats_declared[dest] = beats_declared[dest] + (weights + 15) / 16;
+      weights_declared[dest] = weights_declared[dest] + weights;
+      header_second[dest] = 1'b1;
+    end else if (data[255:252] == 4'h2) begin
+      if (config_count >= MAX_CONFIG)
+        fail("more configuration packets than the bench's arrays");
+      config_cycle[config_count] = cycle_count;
+      answer_cycle[config_count] = -1;
+      config_opcode[config_count] = data[247:240];
+      config_header_cycle[config_count] = last_header_cycle;
+      if (data[247:240] == 8'h02 && 2 * config_count < status_total && status_mem[2 * config_count][63:56] == 8'h02) begin
+        bist_pending = 1'b1;
+        bist_config = config_count;
+      end
+      config_count = config_count + 1;
+    end
+  endtask
+
+  // checks of one accepted output beat
+  task automatic east_beat(int part, logic [127:0] data);
+    int index;
+    int base;
+    int block;
+
+    index = east_count[part];
+    base = part * MAX_BLOCKS;
+    if (index >= east_total[part])
+      fail($sformatf("east %0d beat %0d: extra beat %032h, %0d expected", part, index, data, east_total[part]));
+    if (data !== east_mem[part * MAX_EAST + index])
+      fail($sformatf("east %0d beat %0d: expected %032h got %032h", part, index, east_mem[part * MAX_EAST + index], data));
+
+    block = east_block[part];
+    while (block < block_count[part] && index >= block_first_beat[base + block] + block_beats[base + block])
+      block = block + 1;
+    east_block[part] = block;
+    if (block >= block_count[part])
+      fail($sformatf("east %0d beat %0d arrived before the header of its block", part, index));
+    if (index == block_first_beat[base + block])
+      block_east_cycle[base + block] = cycle_count;
+
+    beat_cycle[part * MAX_EAST + index] = cycle_count;
+    east_count[part] = index + 1;
+  endtask
+
+  task automatic status_beat(logic [63:0] data);
+    int index;
+    int packet;
+
+    index = status_count;
+    if (index >= status_total)
+      fail($sformatf("status beat %0d: extra beat %016h, %0d expected", index, data, status_total));
+    if (data !== status_mem[index])
+      fail($sformatf("status beat %0d: expected %016h got %016h", index, status_mem[index], data));
+    packet = index / 2;
+    if (packet >= config_count)
+      fail($sformatf("status beat %0d arrived before its configuration packet", index));
+    if (index % 2 == 1) begin
+      answer_cycle[packet] = cycle_count;
+      if (config_opcode[packet] == 8'h02 && status_mem[index - 1][63:56] == 8'h02)
+        check_bist_time(packet);
+    end
+    status_count = index + 1;
+  endtask
+
+  // a run can't end sooner than its March C- and the wait for a table that is still being built
+  task automatic check_bist_time(int packet);
+    int run;
+    int since_header;
+
+    run = cycle_count - config_cycle[packet];
+    if (run < BIST_MIN_CYCLES)
+      fail($sformatf("BIST answer %0d came %0d cycles after its start, at least %0d expected", packet, run, BIST_MIN_CYCLES));
+    if (config_header_cycle[packet] < 0 && run > BIST_MAX_CYCLES)
+      fail($sformatf("BIST answer %0d came %0d cycles after its start on an idle design, at most %0d allowed",
+                     packet, run, BIST_MAX_CYCLES));
+    if (config_header_cycle[packet] >= 0) begin
+      since_header = cycle_count - config_header_cycle[packet];
+      if (since_header < TABLE_ENTRIES + BIST_MIN_CYCLES)
+        fail($sformatf("BIST answer %0d came %0d cycles after the last header, before its table could be built and the run made",
+                       packet, since_header));
+    end
+  endtask
+
+  task automatic monitor();
+    logic [127:0] part_data;
+    bit moved;
+
+    if (quiet_required) begin
+      if (east_valid !== 8'h00 || west_st_valid !== 1'b0)
+        fail($sformatf("east_valid %b west_st_valid %b while in reset", east_valid, west_st_valid));
+      if (west_in_ready !== 1'b0) begin
+        if (west_in_ready !== 1'b1 || high_edges == 0)
+          fail($sformatf("west_in_ready %b while in reset", west_in_ready));
+        $display("west_in_ready rose %0d cycles after reset", high_edges);
+        quiet_required = 1'b0;
+      end else if (high_edges >= READY_AFTER_RESET) begin
+        fail($sformatf("west_in_ready still low %0d cycles after reset", high_edges));
+      end
+    end
+    if (quiet_required || !case_active)
+      return;
+
+    if ($isunknown(west_in_ready) || $isunknown(east_valid) || $isunknown(west_st_valid))
+      fail($sformatf("unknown control output: west_in_ready %b east_valid %b west_st_valid %b",
+                     west_in_ready, east_valid, west_st_valid));
+
+    // a possible BIST start closes the port for the next cycle, an accepted one until its answer
+    if (suspect_taken && west_in_ready !== 1'b0)
+      fail("west_in_ready high in the cycle after a beat that may be a BIST start");
+    suspect_taken = 1'b0;
+    if (bist_pending && west_accepted)
+      fail($sformatf("west beat taken while the BIST run of configuration packet %0d has not answered", bist_config));
+
+    moved = 1'b0;
+    if (west_accepted) begin
+      west_beat(drive_dest, drive_data);
+      suspect_taken = (drive_data[255:252] == 4'h2) && (drive_data[247:240] == 8'h02);
+      moved = 1'b1;
+    end
+
+    for (int p = 0; p < PARTS; p++) begin
+      part_data = east_data[128*p +: 128];
+      if (east_held[p] && (east_valid[p] !== 1'b1 || part_data !== east_held_data[p]))
+        fail($sformatf("east %0d beat %0d dropped or changed before it was accepted", p, east_count[p]));
+      if (east_valid[p] && east_ready[p]) begin
+        east_beat(p, part_data);
+        moved = 1'b1;
+      end
+      east_held[p] = east_valid[p] && !east_ready[p];
+      east_held_data[p] = part_data;
+    end
+
+    if (status_held && (west_st_valid !== 1'b1 || west_st_data !== status_held_data))
+      fail($sformatf("status beat %0d dropped or changed before it was accepted", status_count));
+    if (bist_pending && west_st_valid === 1'b1 && status_count == 2 * bist_config)
+      bist_pending = 1'b0;
+    if (west_st_valid && west_st_ready) begin
+      status_beat(west_st_data);
+      moved = 1'b1;
+    end
+    status_held = west_st_valid && !west_st_ready;
+    status_held_data = west_st_data;
+
+    if (moved)
+      last_progress = cycle_count;
+  endtask
+
+  task automatic choose_readies();
+    int elapsed;
+
+    elapsed = cycle_count - phase_start;
+    if (ready_mode == READY_RANDOM) begin
+      for (int p = 0; p < PARTS; p++)
+        east_ready[p] = chance(60);
+      west_st_ready = chance(50);
+    end else if (ready_mode == READY_HOLD) begin
+      west_st_ready = 1'b1;
+      if (elapsed < 3000)
+        east_ready = 8'b1011_1010;
+      else if (elapsed >= 4000 && elapsed < 6500)
+        east_ready = 8'b0101_1101;
+      else
+        for (int p = 0; p < PARTS; p++)
+          east_ready[p] = chance(70);
+    end else begin
+      east_ready = 8'hff;
+      west_st_ready = 1'b1;
+    end
+  endtask
+
+  // one cycle, driven at the falling edge and sampled a quarter period later
+  task automatic cycle();
+    logic [31:0] noise;
+
+    @(negedge clk);
+    if (rst_n === 1'b0) begin
+      low_edges = low_edges + 1;
+      high_edges = 0;
+    end else begin
+      low_edges = 0;
+      high_edges = high_edges + 1;
+    end
+    if (low_edges >= RESET_CLEAR_CYCLES)
+      quiet_required = 1'b1;
+
+    rst_n = drive_rst_n;
+    choose_readies();
+    west_in_valid = drive_valid;
+    if (drive_valid || !random_gaps) begin
+      west_in_dest = drive_dest;
+      west_in_data = drive_data;
+    end else begin
+      noise = next_random();
+      west_in_dest = noise[2:0];
+      west_in_data = {8{next_random()}};
+    end
+
+    #(sample_ns);
+    cycle_count = cycle_count + 1;
+    west_accepted = drive_valid && (west_in_ready === 1'b1);
+    if (case_active && drive_valid && !west_accepted)
+      west_waits = west_waits + 1;
+    monitor();
+
+    if (cycle_count > cycle_limit)
+      fail($sformatf("watchdog: no end after %0d cycles", cycle_count));
+    if (case_active && cycle_count - last_progress > STALL_LIMIT)
+      fail($sformatf("watchdog: no transfer for %0d cycles at west item %0d, status %0d of %0d",
+                     STALL_LIMIT, current_item, status_count, status_total));
+  endtask
+
+  task automatic present(int item);
+    drive_valid = 1'b1;
+    drive_dest = west_mem[item][258:256];
+    drive_data = west_mem[item][255:0];
+  endtask
+
+  // reset at its minimum length, with the first item waiting at the port
+  task automatic apply_reset();
+    case_active = 1'b0;
+    east_held = '0;
+    status_held = 1'b0;
+    drive_rst_n = 1'b0;
+    repeat (RESET_CLEAR_CYCLES) cycle();
+    drive_valid = 1'b0;
+    if (west_lines > 0 && west_mem[0][263:260] == 4'h0)
+      present(0);
+    repeat (RESET_CYCLES - RESET_CLEAR_CYCLES) cycle();
+    drive_rst_n = 1'b1;
+    phase_start = cycle_count;
+    last_progress = cycle_count;
+    case_active = 1'b1;
+  endtask
+
+  task automatic wait_due();
+    bit done;
+
+    forever begin
+      done = (status_count >= 2 * config_count);
+      for (int p = 0; p < PARTS; p++)
+        if (east_count[p] < beats_due[p])
+          done = 1'b0;
+      if (done)
+        break;
+      cycle();
+    end
+  endtask
+
+  // barrier, then idle cycles for a table build where asked
+  task automatic barrier(int extra);
+    drive_valid = 1'b0;
+    for (int p = 0; p < PARTS; p++)
+      for (int b = payload_block[p]; b < block_count[p]; b++)
+        if (block_payload_cycle[p * MAX_BLOCKS + b] < 0)
+          block_resident[p * MAX_BLOCKS + b] = 1'b1;
+    wait_due();
+    repeat (BARRIER_IDLE + extra) cycle();
+  endtask
+
+  task automatic drive_case(int stop_item);
+    logic [3:0] op;
+
+    for (int item = 0; item < west_lines; item++) begin
+      current_item = item;
+      if (item == stop_item)
+        return;
+      op = west_mem[item][263:260];
+      if (op == 4'h0) begin
+        if (random_gaps && chance(25)) begin
+          drive_valid = 1'b0;
+          repeat (1 + next_random() % 4) cycle();
+        end
+        present(item);
+        if (west_mem[item][259])
+          fail($sformatf("west item %0d names destination %0d", item, west_mem[item][259:256]));
+        do
+          cycle();
+        while (!west_accepted);
+        drive_valid = 1'b0;
+      end else if (op == 4'h1) begin
+        barrier(west_mem[item][15:0]);
+      end else begin
+        fail($sformatf("west item %0d has unknown op %0d", item, op));
+      end
+    end
+    current_item = west_lines;
+  endtask
+
+  task automatic finish_case();
+    bit done;
+
+    drive_valid = 1'b0;
+    forever begin
+      done = (status_count == status_total);
+      for (int p = 0; p < PARTS; p++)
+        if (east_count[p] != east_total[p])
+          done = 1'b0;
+      if (done)
+        break;
+      cycle();
+    end
+    repeat (200) cycle();
+
+    for (int p = 0; p < PARTS; p++) begin
+      if (header_second[p] || payload_active[p] || payload_block[p] != block_count[p])
+        fail($sformatf("destination %0d: the west stream ends inside a packet", p));
+      if (beats_declared[p] != east_total[p])
+        fail($sformatf("destination %0d: headers give %0d beats, east%0d.hex holds %0d",
+                       p, beats_declared[p], p, east_total[p]));
+    end
+    if (2 * config_count != status_total)
+      fail($sformatf("%0d configuration packets, status.hex holds %0d beats", config_count, status_total));
+    $display("case %s passed: %0d west items (%0d cycles held off), %0d configuration packets, east beats %0d %0d %0d %0d %0d %0d %0d %0d, cycle %0d",
+             case_name, west_lines, west_waits, config_count, east_count[0], east_count[1], east_count[2], east_count[3],
+             east_count[4], east_count[5], east_count[6], east_count[7], cycle_count);
+  endtask
+
+  task automatic run_case(string name);
+    load_case(name);
+    clear_tracking();
+    apply_reset();
+    drive_case(-1);
+    finish_case();
+  endtask
+
+  // figures
+  task automatic report_throughput(string figure);
+    real rate;
+    real lowest;
+    int span;
+    int used;
+
+    lowest = 0.0;
+    used = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      if (east_total[p] == 0)
+        continue;
+      span = beat_cycle[p * MAX_EAST + east_total[p] - 1] - beat_cycle[p * MAX_EAST] + 1;
+      rate = weights_declared[p] / (LANES * 1.0 * span);
+      $display("partition %0d: %0d weights in %0d cycles, %.3f weights per lane and cycle", p, weights_declared[p], span, rate);
+      if (used == 0 || rate < lowest)
+        lowest = rate;
+      used = used + 1;
+    end
+    if (used == 0)
+      fail("the workload has no east beats");
+    $display("FIGURE %s %.3f", figure, lowest);
+    if (lowest < RATE_GOAL)
+      fail($sformatf("%.3f weights per lane and cycle, under the goal of %.1f", lowest, RATE_GOAL));
+  endtask
+
+  // a block of 300 cycles or more must not end in a gap longer than any inside it
+  task automatic check_bubbles();
+    int base;
+    int first;
+    int last;
+    int inner;
+    int gap;
+    int boundary;
+    int worst;
+    int judged;
+
+    worst = 0;
+    judged = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      base = p * MAX_BLOCKS;
+      for (int b = 0; b < block_count[p]; b++) begin
+        first = block_first_beat[base + b];
+        last = first + block_beats[base + b] - 1;
+        if (block_beats[base + b] == 0 || last + 1 >= east_total[p])
+          continue;
+        if (beat_cycle[p * MAX_EAST + last] - beat_cycle[p * MAX_EAST + first] < BUBBLE_BLOCK_CYCLES)
+          continue;
+        inner = 0;
+        for (int i = first; i < last; i++) begin
+          gap = beat_cycle[p * MAX_EAST + i + 1] - beat_cycle[p * MAX_EAST + i];
+          if (gap > inner)
+            inner = gap;
+        end
+        boundary = beat_cycle[p * MAX_EAST + last + 1] - beat_cycle[p * MAX_EAST + last];
+        $display("partition %0d block %0d: %0d cycles to the next block, largest gap inside %0d", p, b, boundary, inner);
+        if (boundary > inner && boundary - inner > worst)
+          worst = boundary - inner;
+        judged = judged + 1;
+      end
+    end
+    if (judged == 0)
+      fail($sformatf("no block of %0d cycles or more followed by another block", BUBBLE_BLOCK_CYCLES));
+    if (worst > 0)
+      fail($sformatf("decode bubble at a block boundary, up to %0d cycles over the block's own largest gap", worst));
+  endtask
+
+  // the next block's first beat, when its header came before the block's first beat and its
+  // table is built behind the block's own, must follow within the block length of the
+  // bubble check
+  task automatic report_boundary();
+    int index;
+    int span;
+    int turn;
+    int worst;
+    int found;
+
+    worst = 0;
+    found = 0;
+    for (int p = 0; p < PARTS; p++)
+      for (int b = 0; b + 1 < block_count[p]; b++) begin
+        index = p * MAX_BLOCKS + b;
+        if (block_beats[index] == 0 || block_beats[index + 1] == 0)
+          continue;
+        if (block_header_cycle[index + 1] > block_east_cycle[index])
+          continue;
+        span = beat_cycle[p * MAX_EAST + block_first_beat[index] + block_beats[index] - 1] - block_east_cycle[index];
+        if (span >= BUBBLE_BLOCK_CYCLES)
+          continue;
+        turn = block_east_cycle[index + 1] - block_east_cycle[index];
+        $display("partition %0d block %0d: first east beat %0d cycles after that of block %0d, which spans %0d",
+                 p, b + 1, turn, b, span);
+        if (turn > worst)
+          worst = turn;
+        found = found + 1;
+      end
+    if (found == 0)
+      fail("no short block followed by a block whose header came before its first beat");
+    $display("FIGURE boundary_cycles %0d", worst);
+    if (worst > BUBBLE_BLOCK_CYCLES)
+      fail($sformatf("the next block's first beat comes %0d cycles after the block's, over the %0d of the bubble check",
+                     worst, BUBBLE_BLOCK_CYCLES));
+  endtask
+
+  task automatic report_latency();
+    int worst;
+    int found;
+    int latency;
+    int index;
+
+    worst = 0;
+    found = 0;
+    for (int p = 0; p < PARTS; p++)
+      for (int b = 0; b < block_count[p]; b++) begin
+        index = p * MAX_BLOCKS + b;
+        if (!block_resident[index] || block_beats[index] == 0 || block_payload_cycle[index] < 0)
+          continue;
+        latency = block_east_cycle[index] - block_payload_cycle[index];
+        $display("partition %0d block %0d: first payload beat to first east beat %0d cycles", p, b, latency);
+        if (found == 0 || latency > worst)
+          worst = latency;
+        found = found + 1;
+      end
+    if (found == 0)
+      fail("no block with a resident table in the latency case");
+    $display("FIGURE west_east_cycles %0d", worst);
+  endtask
+
+  // the partitions are one design at the same distance from the west port, so the same input
+  // from the same cycle on must give the same east beats at the same cycles
+  task automatic check_alike();
+    int expected;
+    int received;
+
+    for (int p = 0; p < PARTS; p++)
+      if (east_total[p] == 0 || first_west_cycle[p] < 0)
+        fail($sformatf("partition %0d has no beats to compare in the latency case", p));
+    for (int p = 1; p < PARTS; p++) begin
+      if (east_total[p] != east_total[0])
+        fail($sformatf("partition %0d has %0d east beats, partition 0 has %0d", p, east_total[p], east_total[0]));
+      for (int i = 0; i < east_total[p]; i++) begin
+        expected = beat_cycle[i] - first_west_cycle[0];
+        received = beat_cycle[p * MAX_EAST + i] - first_west_cycle[p];
+        if (received != expected)
+          fail($sformatf("east %0d beat %0d came %0d cycles after the partition's first west beat, %0d on partition 0",
+                         p, i, received, expected));
+      end
+    end
+    $display("partitions 0 to 7 gave their %0d east beats at the same cycles", east_total[0]);
+  endtask
+
+  task automatic check_timing();
+    int index;
+    int beat;
+    int expected;
+    int received;
+
+    for (int p = 0; p < PARTS; p++) begin
+      if (block_count[p] == 0)
+        fail($sformatf("partition %0d has no block in the timing case", p));
+      for (int b = 0; b < block_count[p]; b++) begin
+        index = p * MAX_BLOCKS + b;
+        if (!block_resident[index] || block_payload_cycle[index] < 0 || block_beats[index] == 0)
+          fail($sformatf("partition %0d block %0d has no payload after a resident table in the timing case", p, b));
+        for (int i = 0; i < block_beats[index]; i++) begin
+          beat = block_first_beat[index] + i;
+          expected = TIMING_FIRST_BEAT + i * TIMING_BEAT_CYCLES;
+          received = beat_cycle[p * MAX_EAST + beat] - block_payload_cycle[index];
+          if (received != expected)
+            fail($sformatf("east %0d beat %0d (block %0d) came %0d cycles after the block's first payload beat, %0d in the specification",
+                           p, beat, b, received, expected));
+        end
+      end
+    end
+    $display("every timing block gave its %0d beats %0d to %0d cycles after its first payload beat",
+             block_beats[0], TIMING_FIRST_BEAT, TIMING_FIRST_BEAT + (block_beats[0] - 1) * TIMING_BEAT_CYCLES);
+  endtask
+
+  task automatic report_table();
+    int index;
+    int measured;
+
+    for (int p = 0; p < PARTS; p++)
+      if (block_count[p] > 0 && block_beats[p * MAX_BLOCKS] > 0) begin
+        index = p * MAX_BLOCKS;
+        measured = block_east_cycle[index] - block_header_cycle[index];
+        $display("partition %0d: header to first east beat %0d cycles, less %0d header and %0d decode latency",
+                 p, measured, HEADER_LATENCY, DECODE_LATENCY);
+        $display("FIGURE table_ready_cycles %0d", measured - HEADER_LATENCY - DECODE_LATENCY);
+        return;
+      end
+    fail("no block with output in the table case");
+  endtask
+
+  task automatic report_bist();
+    for (int c = 0; c < config_count; c++)
+      if (config_opcode[c] == 8'h02 && status_mem[2 * c][63:56] == 8'h02) begin
+        if (status_mem[2 * c + 1] !== 64'h0)
+          fail($sformatf("BIST result %016h names failing macros", status_mem[2 * c + 1]));
+        $display("FIGURE bist_cycles %0d", answer_cycle[c] - config_cycle[c]);
+        return;
+      end
+    fail("no accepted BIST start in the case");
+  endtask
+
+  task automatic report_fault();
+    int answers;
+
+    answers = 0;
+    for (int c = 0; c < config_count; c++)
+      if (config_opcode[c] == 8'h02 && status_mem[2 * c][63:56] == 8'h02) begin
+        if (answer_cycle[c] < 0)
+          fail($sformatf("BIST start %0d has no answer", c));
+        $display("BIST answer %0d: result %016h after %0d cycles", c, status_mem[2 * c + 1], answer_cycle[c] - config_cycle[c]);
+        answers = answers + 1;
+      end
+    if (answers == 0)
+      fail("no accepted BIST start in the case");
+  endtask
+
+  task automatic report_refusal();
+    int refused;
+
+    refused = 0;
+    for (int c = 0; c < config_count; c++)
+      if (config_opcode[c] == 8'h02 && status_mem[2 * c][63:56] == 8'h03)
+        refused = refused + 1;
+    if (refused == 0)
+      fail("no refused BIST start in the case");
+  endtask
+
+  // random start, then resets in mid-traffic
+  task automatic run_reset();
+    logic [31:0] noise;
+
+    load_case("short");
+    drive_rst_n = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      noise = next_random();
+      drive_valid = noise[31];
+      drive_dest = noise[2:0];
+      drive_data = {8{next_random()}};
+      cycle();
+    end
+    drive_valid = 1'b0;
+
+    cut_case("short");
+    cut_case("config");
+
+    // the tester's setting for the last case: synchronizer bypassed, every clock gate on
+    test_mode = 1'b1;
+    run_case("short");
+  endtask
+
+  task automatic cut_case(string name);
+    load_case(name);
+    clear_tracking();
+    apply_reset();
+    drive_case(west_lines / 2);
+    $display("reset in case %s at west item %0d of %0d, east beats %0d %0d %0d %0d %0d %0d %0d %0d, status beats %0d",
+             name, current_item, west_lines, east_count[0], east_count[1], east_count[2], east_count[3],
+             east_count[4], east_count[5], east_count[6], east_count[7], status_count);
+    if (west_mem[current_item][263:260] == 4'h0)
+      present(current_item);
+  endtask
+
+  initial begin
+    int seed;
+
+    rst_n = 1'b0;
+    drive_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    west_in_valid = 1'b0;
+    west_in_dest = '0;
+    west_in_data = '0;
+    east_ready = 8'hff;
+    west_st_ready = 1'b1;
+    drive_valid = 1'b0;
+    drive_dest = '0;
+    drive_data = '0;
+    west_accepted = 1'b0;
+    case_active = 1'b0;
+    random_gaps = 1'b0;
+    ready_mode = READY_FULL;
+    phase_start = 0;
+    cycle_count = 0;
+    cycle_limit = 100000;
+    last_progress = 0;
+    low_edges = 0;
+    high_edges = 0;
+    quiet_required = 1'b0;
+    west_lines = 0;
+    case_name = "none";
+    clear_tracking();
+
+    period_ns = 0.909;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    sample_ns = $rtoi(period_ns * 250.0) / 1000.0;
+
+    seed = 1;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9e37_79b9 ^ seed;
+    if (random_state == 0)
+      random_state = 32'h1;
+    repeat (4) void'(next_random());
+
+    test_name = "workload";
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    choose_fault();
+    if (fault_kind != "none" && test_name != "bist_fault")
+      fail({"a memory fault is allowed only in the bist_fault test, not in ", test_name});
+    $display("test %s, seed %0d, clock %.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": begin
+        run_case("workload");
+        report_throughput("weights_per_lane_cycle");
+        check_bubbles();
+        if (JOINED_ROUNDS) begin
+          run_case("channel");
+          report_throughput("weights_per_lane_cycle_channel");
+          check_bubbles();
+        end
+      end
+      "latency": begin
+        run_case("latency");
+        report_latency();
+        check_alike();
+        run_case("table");
+        report_table();
+        run_case("timing");
+        check_timing();
+        if (JOINED_ROUNDS) begin
+          run_case("boundary");
+          report_boundary();
+          check_bubbles();
+        end
+      end
+      "bist": begin
+        run_case("bist");
+        report_bist();
+        run_case("bist_refused");
+        report_refusal();
+      end
+      "bist_fault": begin
+        if (fault_kind == "none")
+          fail("the bist_fault test needs +fault");
+        run_case("bist_fault");
+        report_fault();
+      end
+      "reset": begin
+        ready_mode = READY_RANDOM;
+        run_reset();
+      end
+      "stalls": begin
+        ready_mode = READY_HOLD;
+        run_case("short");
+        ready_mode = READY_RANDOM;
+        random_gaps = 1'b1;
+        run_case("config");
+        run_case("short");
+      end
+      "short": begin
+        run_case("short");
+        run_case("unbalanced");
+        if (JOINED_ROUNDS)
+          run_case("agree");
+      end
+      "errors": begin
+        run_case("errors");
+        run_case("config");
+      end
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    $display("FIGURE cycles %0d", cycle_count);
+    $display("BENCH PASS");
+    $finish;
+  end
