@@ -1,22 +1,23 @@
 # timing and drop checks run in the layout tool, which links from Liberty alone and times a flat
 # netlist of both levels in seconds
 OWN_TCL ?= $(PNR)
-OWN := $(BUILD)/own
+# each product keeps its own results, the release's in build/own
+OWN := $(BUILD)/own$(LEVEL_SUFFIX)
 SIGNOFF_LOGS := $(OWN)/signoff
 SIGNOFF_CLEAN ?= 1
 
 # own checks on the final layout of both levels
 check-flat-timing:
-	$(OWN_TCL) scripts/flat_timing.tcl
+	FLAT_OUT=$(OWN)/flat_timing $(OWN_TCL) scripts/flat_timing.tcl
 
 check-ir-bist:
-	$(OWN_TCL) scripts/check_ir_bist.tcl
+	IR_OUT=$(OWN)/ir_bist $(OWN_TCL) scripts/check_ir_bist.tcl
 
 # clock insertion delay to the port registers of both levels, one corner a session
 CLOCK_CORNERS ?= SS FF
 report-clock-insertion:
 	status=0; for corner in $(CLOCK_CORNERS); do \
-		CLOCK_CORNER=$$corner $(OWN_TCL) scripts/clock_insertion.tcl || status=1; \
+		CLOCK_OUT=$(OWN)/clock_insertion CLOCK_CORNER=$$corner $(OWN_TCL) scripts/clock_insertion.tcl || status=1; \
 	done; exit $$status
 
 check-vt-share-final:
