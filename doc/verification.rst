@@ -348,7 +348,7 @@ top        ``wdec_part_input``: reset value of ``pending`` (9)         not obser
 top        ``wdec_west_in``: reset value of an entry's data (22)       not observable: an entry is read only while it holds a beat,
                                                                        and the beat's transfer writes the entry
 top        ``wdec_context``: bit 4 of ``held_taken`` stuck at 0 (29)   proved equivalent: it feeds only the report branch at
-                                                                       ``wdec_context.v`` line 459, which no input reaches
+                                                                       ``wdec_context.v`` line 473, which no input reaches
 top        ``wdec_table_builder``: reset of ``step2`` in partition 1   no beat moves; by reading, ``step2`` takes ``step1``, which
            removed (92; control)                                       the reset clears, and the partition's reset lasts more than
                                                                        two cycles with the builder's hold (``bist_en``) at 0
@@ -365,18 +365,18 @@ top        ``wdec_table_builder``: a stage's valid held at 1 while     no beat m
                                                                        built flag of a slot that the next header clears
 =========  ==========================================================  ===========================================================
 
-One branch is not reached by any run: the report branch of ``wdec_context.v``
-line 459, a finished pair reported without the early report. A proof shows
-that no input reaches it (Formal proofs). Until the last round of its block
-is granted, a context that has not reported holds no bits of finished pairs,
-and a pair that it completes while it waits is reported early by the decode
-that completes it. The branch is left counted, so branch coverage stays below
-100%.
+One branch is not reached by any run: the report branch of
+``wdec_context.v`` line 473 (line 459 in release 1.0.1), a finished pair
+reported without the early report. A proof shows that no input reaches it
+(Formal proofs). Until the last round of its block is granted, a context that
+has not reported holds no bits of finished pairs, and a pair that it completes
+while it waits is reported early by the decode that completes it. The branch
+is left counted, so branch coverage stays below 100%.
 
 Formal proofs
 ~~~~~~~~~~~~~
 
-Mutants 101 and 29 of the top's draw and the branch at line 459 are settled by
+Mutants 101 and 29 of the top's draw and the branch at line 473 are settled by
 proofs in ``formal/``, which SymbiYosys runs through the target
 ``check-formal`` of ``formal/formal.mk``. The target writes each mutant from
 ``rtl/wdec_context.v`` into ``build/formal/`` as a renamed copy with the one

@@ -635,7 +635,7 @@ module context_miter #(
 `endif
 
 `ifdef BRANCH
-    // the report branch of wdec_context.v line 459: a finished pair, neither reported nor
+    // the report branch of wdec_context.v line 473: a finished pair, neither reported nor
     // reported early, while the context waits for a grant
     wire waiting_granted;
     wire late_report;
