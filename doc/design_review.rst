@@ -6,6 +6,7 @@ was shown on a concrete case that breaks the plan, and the plan was changed
 before the specification was written. Findings R1 to R11 come from the first
 review of the plan. Findings S1 to S4 come from a second review of the
 corrected plan, and their fixes are part of :doc:`spec` and :doc:`interface`.
+Findings D1 and D2 come from a review of the two-lane derivative.
 
 Bench runs are named by their ``+test`` argument in the top-level testbench
 (``tb/auklet_wdec_tb.sv``). The floorplan check is ``scripts/check_floorplan.tcl``
@@ -140,10 +141,39 @@ on the placed design.
      - high
      - Rotation and refill are defined per round of C pairs, and the packer
        cuts rounds into beats.
-     - Open. At LANES = 4 a round is a beat, so every bench run covers it.
-       The model and the RTL are built for C = 8 only, and the cases at 2, 3,
-       5 and 6 lanes stand in the test plan of :doc:`verification`. Until
-       they are built, elaboration of ``wdec_partition`` stops for any other
-       lane count; the LANES = 4 netlist is unchanged by that guard
-       (synthesis gives the same netlist byte for byte, and the equivalence
-       check proves the guarded RTL equal to the signed-off netlist).
+     - Closed for 2 and 4 lanes. At LANES = 4 a round is a beat, and at
+       LANES = 2 the packer joins two rounds into a beat while the refill
+       stays once a round. The model, the cases of ``tests/cases_l2`` and
+       the bench run at both counts, and ``agree`` holds a chunk that one
+       refill a beat would run dry. Still missing: 3, 5 and 6 lanes, whose
+       rounds do not fill whole beats. Elaboration stops for them with the
+       message that :doc:`spec` (Parameters) explains, and CI checks that
+       it does (``scripts/check_lanes.sh``). The four-lane netlists are
+       unchanged by the shared bodies, byte for byte.
+   * - D1
+     - At LANES = 2 the first beat holds two rounds, so every context must
+       deliver two pairs. A chunk opening with code lengths 5, 4, 5, 4 (or
+       8, 1, 8, 1) needs four reads, and as the second context of its lane
+       it reads in cycles 8, 10, 12 and 14. Counted with the four-lane
+       stages the beat leaves in cycle 18, one over the 17-cycle bound, and
+       the no-bubble margin shrinks to about 292 of 300.
+     - high
+     - At two lanes the contexts' queue heads flow through: the packer
+       takes a pair in its assembly cycle while the queue is empty, which
+       takes one stage out of the path. The beat leaves in cycle 17, with
+       no cycle left for a wire station; the derivative's layout needs
+       none.
+     - ``latency`` at two lanes (``west_east_cycles`` 17, all three
+       openings), ``boundary`` (``boundary_cycles`` 282)
+   * - D2
+     - The plan dealt pairs by output beat and the interface by round. They
+       agree only at C = 8, so at C = 4 an encoder written from the plan
+       gives another word order, and a chunk that spends two 16-bit pairs
+       in one beat runs dry. A 16-weight pattern reaches every chunk only at
+       C = 8.
+     - medium
+     - The stream format is stated by round for any C, and the spreading
+       claim is limited to C = 8, with the C = 4 case stated
+       (:doc:`interface`, Coding).
+     - ``agree`` (encoder and decoder at C = 4), ``channel``
+       (``weights_per_lane_cycle_channel`` 2.846)

@@ -705,6 +705,10 @@ top die                     291.654 x 364.500       106,308
 channel between partitions  2.160
 ==========================  ======================  ===========
 
+The derivative's RTL is frozen at commit 88597c0, whose first synthesis the
+outline is derived from, and the outline above was set at commit 81bfd64.
+The four-lane outline and RTL freeze are unchanged.
+
 Size
 ~~~~
 
@@ -719,12 +723,16 @@ chunk count of eight that the packer and the result packet assume, and the
 floorplan above. The cell counts are estimates and no logic was added or cut
 to reach them.
 
-The first synthesis of ``wdec_partition_l2`` counted 34,062 cells, four of them
-macros, of 6,125.0 um2 with the macros (4,749.1 um2 without), and 5,922
-registers. The top ``auklet_wdec_l2``, synthesized with its partitions as
-black boxes, counted 26,204 cells of 3,817.3 um2, about 298,700 cells in all.
-The partition has about 70% of the four-lane one's cells and 65% of its area
-with the macros.
+The derivative was planned at about 25,000 cells a partition in the
+requirements and about 38,000 when the four-lane count was scaled by its
+lanes. The first synthesis of ``wdec_partition_l2`` counted 34,062 cells,
+four of them macros, of 6,125.0 um2 with the macros (4,749.1 um2 without),
+and 5,922 registers. The top ``auklet_wdec_l2``, synthesized with its
+partitions as black boxes, counted 26,204 cells of 3,817.3 um2. The planned
+size of the derivative is corrected to these figures, about 298,700 cells in
+all. The partition has about 70% of the four-lane one's cells and 65% of its
+area with the macros, since the input buffer, header, builder and router do
+not shrink with the lanes.
 
 RTL freeze
 ~~~~~~~~~~
