@@ -17,6 +17,26 @@ auklet_wdec,setup_slack_ns,0.023202
 auklet_wdec,synth_cells,26300
 auklet_wdec,timed_endpoints,53798
 auklet_wdec,wire_length_um,337681
+auklet_wdec_l2,bench_bist_cycles,2602
+auklet_wdec_l2,bench_boundary_cycles,282
+auklet_wdec_l2,bench_cycles,6864
+auklet_wdec_l2,bench_table_ready_cycles,275
+auklet_wdec_l2,bench_weights_per_lane_cycle,2.883
+auklet_wdec_l2,bench_weights_per_lane_cycle_channel,2.846
+auklet_wdec_l2,bench_west_east_cycles,17
+auklet_wdec_l2,cell_area_um2,4844.28
+auklet_wdec_l2,core_area_um2,104895
+auklet_wdec_l2,die_area_um2,106308
+auklet_wdec_l2,excepted_endpoints,200
+auklet_wdec_l2,exceptions,8
+auklet_wdec_l2,hold_slack_ns,0.010847
+auklet_wdec_l2,max_delays_ns,0.909
+auklet_wdec_l2,period_ns,0.909
+auklet_wdec_l2,power_mw,225.466
+auklet_wdec_l2,setup_slack_ns,0.052832
+auklet_wdec_l2,synth_cells,26216
+auklet_wdec_l2,timed_endpoints,53222
+auklet_wdec_l2,wire_length_um,302243
 wdec_partition,bench_bist_cycles,2602
 wdec_partition,bench_cycles,2144
 wdec_partition,bench_table_ready_cycles,272
@@ -34,3 +54,22 @@ wdec_partition,setup_slack_ns,0.023866
 wdec_partition,synth_cells,48994
 wdec_partition,timed_endpoints,46941
 wdec_partition,wire_length_um,443586
+wdec_partition_l2,bench_bist_cycles,2602
+wdec_partition_l2,bench_boundary_cycles,282
+wdec_partition_l2,bench_cycles,6864
+wdec_partition_l2,bench_table_ready_cycles,275
+wdec_partition_l2,bench_weights_per_lane_cycle,2.883
+wdec_partition_l2,bench_weights_per_lane_cycle_channel,2.846
+wdec_partition_l2,bench_west_east_cycles,17
+wdec_partition_l2,cell_area_um2,5573.98
+wdec_partition_l2,core_area_um2,9571.01
+wdec_partition_l2,die_area_um2,9909.73
+wdec_partition_l2,excepted_endpoints,0
+wdec_partition_l2,exceptions,4
+wdec_partition_l2,hold_slack_ns,0.008368
+wdec_partition_l2,period_ns,0.909
+wdec_partition_l2,power_mw,26.2991
+wdec_partition_l2,setup_slack_ns,0.029423
+wdec_partition_l2,synth_cells,34058
+wdec_partition_l2,timed_endpoints,36477
+wdec_partition_l2,wire_length_um,279411
