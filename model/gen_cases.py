@@ -293,6 +293,17 @@ def opening_block(rng, lengths, pattern, channel):
     return make_block(rng, symbols, channel, lengths)
 
 
+def lane_skew_block(rng, lengths, channel):
+    # the first beat waits on the last chunk alone, whose four 8-bit codes take four reads of
+    # the second context of lane 1. the other chunks take one read of 1-bit codes
+    symbols = []
+    for pair in range(wm.PAIRS_PER_BEAT):
+        length = 8 if wm.chunk_of_pair(pair) == wm.CHUNKS - 1 else 1
+        symbols += [rng.choice([s for s in range(16) if lengths[s] == length]) for _ in range(2)]
+    symbols += [rng.choice([s for s in range(16) if lengths[s]]) for _ in range(112)]
+    return make_block(rng, symbols, channel, lengths)
+
+
 def case_latency():
     rng = random.Random(1002)
     lengths = latency_lengths()
@@ -312,19 +323,21 @@ def case_latency():
 
     # with two rounds a beat every context delivers two pairs to the first beat, and codes
     # that share no read make that four reads
+    skewed = []
     if wm.CHUNKS < wm.PAIRS_PER_BEAT:
         long_block = dataclasses.replace(blocks.pop(), channel=32)
         blocks.append(opening_block(rng, lengths, (5, 4), 16))
         blocks.append(opening_block(rng, lengths, (8, 1), 24))
         blocks.append(long_block)
+        skewed.append(lane_skew_block(rng, lengths, 40))
 
     # the same blocks go to each destination in turn, after a barrier so that no partition
     # starts while the header tokens of reset are still on their way
     items = [wm.barrier()]
     good = {}
     for dest in range(8):
-        copies = [dataclasses.replace(block, channel=block.channel + dest, last=True) for block in blocks]
-        first, resident, third = copies[0], copies[1:-1], copies[-1]
+        copies = [dataclasses.replace(block, channel=block.channel + dest, last=True) for block in blocks + skewed]
+        first, resident, third = copies[0], copies[1:len(blocks) - 1], copies[len(blocks) - 1]
         items += single(dest, [("header", first.header_beats()), ("payload", first.payload_beats())])
         items.append(wm.barrier())
         for block in resident:
@@ -334,6 +347,10 @@ def case_latency():
             items.append(wm.barrier())
         items += single(dest, [("header", third.header_beats()), ("payload", third.payload_beats())])
         items.append(wm.barrier())
+        # an odd destination ends a cycle later, so partitions start on cycles of both parities
+        for block in copies[len(blocks):]:
+            items += single(dest, [("header", block.header_beats()), ("payload", block.payload_beats())])
+            items.append(wm.barrier(dest % 2))
         good[dest] = copies
     if wm.CHUNKS == wm.PAIRS_PER_BEAT:
         description = """
@@ -366,13 +383,18 @@ cycles, so their tables are built before their first payload beat is sent.
 Latency is counted from that payload beat to the block's first east beat, and
 the largest over blocks 1 to 3 and every partition must be at most 17
 cycles. Block 4 (N = 2048) has every symbol at the rate of its code length,
-half of them 1-bit codes.
+half of them 1-bit codes. In block 5 the first beat takes four 8-bit codes
+from chunk {wm.CHUNKS - 1} and 1-bit codes from the other chunks, so its first east beat
+depends on which context of lane 1 reads first after the table is built.
 
-The five blocks are sent to destination 0, then to destination 1 and so on,
-each destination alone and after a barrier, with channels 0, 8, 16, 24 and 32
-plus the destination. Every partition therefore gets the same input at the
-same cycles from its first west beat on, and must give its east beats at the
-same cycles too.
+The six blocks are sent to destination 0, then to destination 1 and so on,
+each destination alone and after a barrier, with channels 0, 8, 16, 24, 32
+and 40 plus the destination. Every partition therefore gets the same input at
+the same cycles from its first west beat on, and must give its east beats at
+the same cycles too. The last barrier of an odd destination waits one cycle
+more, so the partitions start on cycles of both parities. A lane clock that
+also ran while its partition was idle would then change the order of the
+contexts of lane 1 in block 5 on some partitions and not on others.
 """
     write_case("latency", items, description, good)
 
@@ -433,6 +455,18 @@ def case_short():
     def empty(dest):
         return wm.Block(160 + dest, 0, [1] + [0] * 15, make_codebook(edges), [0] * wm.CHUNKS, 0, [])
 
+    # at two lanes destination 6 also gets the N = 47 block of destination 2, whose chunk 0
+    # closes on a pair of one symbol
+    closing = ""
+    if wm.CHUNKS < wm.PAIRS_PER_BEAT:
+        block = next(block for block in good[2] if block.weights == 47)
+        good[6] = good[6] + [dataclasses.replace(block, channel=176 + 6)]
+        streams[6] = wm.destination_packets(good[6])
+        closing = """
+Destination 6 ends with a copy of the N = 47 block of destination 2, whose
+chunk 0 holds an odd number of symbols.
+"""
+
     good[0] = good[0][:-1] + [empty(0)] + good[0][-1:]
     good[1] = good[1] + [empty(1)]
     good[3] = good[3] + [empty(3), empty(3)]
@@ -451,7 +485,7 @@ exactly one word), a block of N = {3 * wm.CHUNKS} (chunks {idle} have no pair in
 last round) and another 2-bit block. Blocks of N = 0 and L = 0 stand next to
 the header with last: ahead of it on destination 0, as the last block on
 destination 1, and two of them at the end of destination 3.
-""", good)
+""" + closing, good)
 
 
 def case_unbalanced():
