@@ -12,8 +12,9 @@ layout stages read nothing else that changed, so its layout is release
 1.0.1's. The top's settings now name the partition's cell in a variable that
 the floorplan and grid scripts read, so its stages run again from the
 floorplan. A copy of the release build rebuilt the top's floorplan, grid and
-placement byte for byte with the new scripts. The full rebuild of both
-layouts from a clean clone is run ci06 (``runs/ci06_products_ci.rst``).
+placement byte for byte with the new scripts. A clean clone of commit
+8d57b12 then rebuilt both layouts in CI with the GDS digests of release
+1.0.1 (run ci06, ``runs/ci06_products_ci.rst``).
 
 The four-lane bench runs all 15 cases on the shared bench body and the new
 RTL with the release's figures (bl05 in ``doc/verification.rst``), and the

@@ -59,3 +59,4 @@ pl01,2026-12-26,wdec_partition_l2,final (seven heights from 184 to 156 rows; all
 eq02,2026-12-26,both (four lanes),synthesis from the shared bodies (netlists byte for byte those of release 1.0.1),,,,,,,bcf137c
 pd01,2026-12-26,wdec_partition_l2,whole sign-off (SIGNOFF PASS: 27 passed),+29.4,0,+8.4,0,0,9910 (die),81bfd64 + bench bcf137c
 td01,2026-12-26,auklet_wdec_l2,whole sign-off (SIGNOFF PASS: 29 passed; lock compared; goals met),+52.8,0,+10.8,0,0,106308 (die),81bfd64 + bench bcf137c
+ci06,2026-12-26,both products,.ci/run on a clean clone (make ci ci-l2; every part passes in 48 min 22 s; release GDS byte for byte),,,,,,,8d57b12

@@ -84,3 +84,7 @@ eight partitions in one column, channels within 12 um), static IR in BIST
 with all 32 macros at 1.5 mW (0.49% VDD, 0.58% VSS at 199.5 mW), scan shift
 through 48 chains of at most 1,185 flops (902 at the top), the reset X check
 on RTL and netlists, and the clock insertion report at SS and FF.
+
+The equivalence check (``make equivalence PRODUCT=l2``) proved both final
+netlists equal to the RTL, with ``scan_en`` at 0 and the macros and
+partitions compared at their pins.
