@@ -467,6 +467,22 @@ Destination 6 ends with a copy of the N = 47 block of destination 2, whose
 chunk 0 holds an odd number of symbols.
 """
 
+    # at two lanes destination 5 ends with blocks of one round between longer ones. lane 0
+    # context 1 loads one of the short blocks in the cycle its round 0 is granted, and a later
+    # block of more than one round has its round 0 granted before that context loads it
+    if wm.CHUNKS < wm.PAIRS_PER_BEAT:
+        alternating = random.Random(1016)
+        sizes = [64, 4, 33, 7, 2, 64, 4, 64]
+        good[5] = good[5] + [make_block(alternating, laplacian_symbols(alternating, size), 192 + 8 * index + 5)
+                             for index, size in enumerate(sizes)]
+        streams[5] = wm.destination_packets(good[5])
+        closing += f"""
+Destination 5 ends with blocks of N = {spoken(sizes)}. Lane 0 context 1
+loads one of the blocks of one round in the cycle its round 0 is granted, and
+a later block of more than one round has its round 0 granted before that
+context loads it.
+"""
+
     good[0] = good[0][:-1] + [empty(0)] + good[0][-1:]
     good[1] = good[1] + [empty(1)]
     good[3] = good[3] + [empty(3), empty(3)]
