@@ -230,10 +230,9 @@ a macro fault in one macro, or in all 64                       ``bist_fault``   
 Not yet built
 ~~~~~~~~~~~~~
 
-The lane count is 4, and the model and the RTL handle C = 8 chunks alone
-(:doc:`spec`, Parameters), so elaboration of the partition stops for any
-other lane count. The cases below belong to other lane counts and are
-planned, not run.
+The RTL takes ``LANES`` of 2 and 4 (:doc:`spec`, Parameters), and
+elaboration of the partition stops for any other lane count. The cases below
+belong to other lane counts and are planned, not run.
 
 * ``LANES`` = 6 (C = 12): a beat of eight pairs ends inside a round, so the
   packer must carry the rest of the round into the next beat.
@@ -571,6 +570,14 @@ weights, half of each period mostly zero, at about 2                          de
 bits a weight
 ``timing`` at C = 4                                       ``latency``         every east beat at 12 + 2b cycles (:doc:`spec`, Block
                                                                               timing)
+``latency`` block 5: the first beat waits on chunk 3      ``latency``         east beats at the same cycles on every partition; a
+alone (four 8-bit codes), and the last barrier of an                          lane clock that runs while the partition is idle
+odd destination waits a cycle more                                            changes lane 1's context order on some partitions only
+``short``: the N = 47 block of destination 2 also goes    ``short``           east beats; a read of four symbols that ends an odd
+to destination 6                                                              chunk must close its last pair
+``short``: destination 5 ends with blocks of N = 64, 4,   ``short``           east beats and the watchdog; a one-round block whose
+33, 7, 2, 64, 4 and 64                                                        round 0 is granted as it is loaded, then a longer block
+                                                                              granted ahead
 ========================================================  ==================  ========================================================
 
 At C = 4 a 16-weight period is two rounds, so each of its positions reaches
@@ -642,5 +649,99 @@ came 3 cycles later than at four lanes. Every ``bist_fault`` run at two lanes
 flagged exactly the faulty macro (bits 0, 59, 27 and 40) or all 32 macros
 (``0f0f0f0f0f0f0f0f``) after 2,602 cycles.
 
-Gate-level runs, mutants and the release bars were not run for the
-derivative.
+Mutants of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off runs of the derivative (pd01, td01) drew the command's 30
+mutants over all modules and 20 in control logic at each level, and caught
+27 and 18 at the partition and 28 and 16 at the top (two more proved
+equivalent by the command). Each survivor was run again through the twelve
+runs on a scratch copy of the RTL with its one change, with a copy of the
+bench that prints the cycle of every east beat, and the beats were compared
+with those of the unmutated design, as for the release. Two survivors moved
+beats, and the cases of ``latency`` and ``short`` above were added for them.
+With those cases the clean-clone run cs04 caught 28 and 18 at the
+partition and 29 and 17 at the top (the same two proved equivalent by the
+command). The survivors left are the partition's 18, 24, 90 and 102 and the
+top's 24, 91, 98 and 108.
+
+At the partition level the command builds its drawn mutant into the
+partition module, so all eight partitions of the bench carry it, and a
+compare of partitions sees the mutant against itself. A mutant that changes
+every partition alike is caught there only by a check of the beats
+themselves. The release's description of its lane clock gate mutant as
+caught by that compare was not checked again.
+
+=========  ============================================================  ===========================================================
+Level      Survivor                                                      Effect and cause
+=========  ============================================================  ===========================================================
+partition  ``wdec_clock_gate``: ``SE`` of the lane 1 clock gate stuck    killed by ``latency``. Lane 1's clock then also runs while
+           at 1 (9)                                                      the partition is idle, so after an idle time of odd length
+                                                                         its two contexts read in the other order from lane 0's. In
+                                                                         the earlier cases this moved east beats in seven of the
+                                                                         twelve runs without changing their data. Every partition
+                                                                         carries a draw of this level, and each of them had started
+                                                                         on a cycle of the same parity, so the compare of partitions
+                                                                         saw the same beats. The last barrier of an odd destination
+                                                                         now waits one cycle more, and a block whose first beat
+                                                                         waits on chunk 3 alone was added. The mutant fails at beat
+                                                                         1 of partition 2 (296 cycles after its first west beat, 295
+                                                                         on partition 0), and the sign-off run ``so_part_l2`` counts
+                                                                         it caught
+partition  ``wdec_table_builder``: ``hold`` stuck at 0 in ``advance``    no beat moves; by reading, as mutant 20 of the release. A
+           (18)                                                          BIST run starts only after every partition has been idle,
+                                                                         its builder included, for 16 cycles, and no header comes
+                                                                         during it, so the hold never acts
+partition  ``wdec_context``: bit 15 of ``symbols_left`` stuck at 0 in    not observable: a chunk holds at most 2 x 8,191 + 2 =
+           ``issue``, chunk 1 (24)                                       16,384 symbols at C = 4, since N is below 65,536, so bit 15
+                                                                         is never set
+partition  ``wdec_context``: ``~half`` stuck at 0 in ``pair_single``,    no beat moves in the twelve runs; by reading, as mutants
+           chunk 0 (90; control)                                         90, 95 and 106 of the release. The early report of the
+                                                                         single last pair of an odd chunk 0 is lost and the context
+                                                                         reports a cycle later through the pair count
+partition  ``wdec_header``: ``parity`` stuck at 1 in the write of        no beat moves; by reading, as mutant 109 of the release. An
+           ``block_symbols`` (102; control)                              even header also writes the odd slot's symbol count of
+                                                                         chunk 0. A context reads that count only when it loads the
+                                                                         odd block, and the token for the next even header is given
+                                                                         only after every context has left the block before it, that
+                                                                         is after the load
+top        ``wdec_context``: bit 4 of ``held_taken`` stuck at 0 in       no beat moves; by reading, as mutant 29 of the release. It
+           partition 4, chunk 1 (24)                                     feeds only the report branch at ``wdec_context.v`` line
+                                                                         473, which no run of either level reaches. The proof of
+                                                                         Formal proofs holds for four lanes and was not repeated at
+                                                                         two
+top        ``wdec_context``: the constant 3 read as 1 in ``exact`` in    killed by ``short``, ``reset`` and ``stalls``. The fourth
+           partition 6, chunk 0 (28)                                     symbol of a read is never flagged as the chunk's last, so a
+                                                                         read of four can end an odd chunk with a half pair held and
+                                                                         the chunk's last pair is lost. With the mutant in chunk 0
+                                                                         of every partition the earlier cases failed on partition 2
+                                                                         (east beat 24 of ``short``, a wrong pair in the N = 47
+                                                                         block) and on partition 1 in ``errors``, neither of them
+                                                                         partition 6. ``short`` now sends that block to destination
+                                                                         6 as well, and the mutant, placed in partition 6 alone,
+                                                                         stops there (watchdog at west item 317). The sign-off's own
+                                                                         count at the top was not finished
+top        ``wdec_table_builder``: reset of ``step2`` in partition 1     no beat moves; by reading, as mutant 92 of the release.
+           removed (91; control)                                         ``step2`` takes ``step1``, which the reset clears, and the
+                                                                         partition's reset lasts more than two cycles with the
+                                                                         builder's hold (``bist_en``) at 0
+top        ``wdec_table_builder``: the valid of stage 3 held at 1 while  no beat moves; by reading, as mutant 103 of the release. It
+           the builder holds, partition 5 (98; control)                  acts only while BIST holds the builder, which is then idle.
+                                                                         When the run ends one stale entry leaves the last stage.
+                                                                         The idle pipeline holds window 0, so the last build's entry
+                                                                         for address 0 is written again, and no done flag is raised.
+                                                                         The next header rebuilds that table before a block reads it
+top        ``wdec_context``: ``load`` inverted in the write of           killed by ``short``, which hangs on it (watchdog at west
+           ``next_last`` in partition 5, chunk 1 (100; control)          item 341 in ``short``, ``stalls`` and ``reset``). The mutant
+                                                                         loads ``next_last`` only in load cycles, so the last flag
+                                                                         of a one-round block granted as it was loaded is kept and
+                                                                         read by a later block of several rounds whose round 0 was
+                                                                         granted ahead. That block starts with ``granted_all`` set
+                                                                         and never reports to the router again. Destination 5 of
+                                                                         ``short`` now ends with blocks of N = 64, 4, 33, 7, 2, 64,
+                                                                         4 and 64, found by a search over such sequences
+top        ``wdec_table_builder``: the hold of ``stage_cumulative``      no beat moves; by reading, as mutant 18 of the partition.
+           never taken in partition 6 (108; control)                     The builder is idle for the whole BIST run, so its stage
+                                                                         registers keep their values whether or not they are held
+=========  ============================================================  ===========================================================
+
