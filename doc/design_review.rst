@@ -166,11 +166,11 @@ on the placed design.
      - ``latency`` at two lanes (``west_east_cycles`` 17, all three
        openings), ``boundary`` (``boundary_cycles`` 282)
    * - D2
-     - The plan dealt pairs by output beat and the interface by round. They
-       agree only at C = 8, so at C = 4 an encoder written from the plan
-       gives another word order, and a chunk that spends two 16-bit pairs
-       in one beat runs dry. A 16-weight pattern reaches every chunk only at
-       C = 8.
+     - The first statement of the stream format dealt pairs by output beat,
+       and the interface by round. The two agree only at C = 8, so at C = 4
+       an encoder written from the first one gives another word order, and
+       a chunk that spends two 16-bit pairs in one beat runs dry. A
+       16-weight pattern reaches every chunk only at C = 8.
      - medium
      - The stream format is stated by round for any C, and the spreading
        claim is limited to C = 8, with the C = 4 case stated
