@@ -46,3 +46,10 @@ SHA-256 ``508f8607...`` and ``829f0732...``.
 The derivative's parts fill the slots that the release's chain leaves free,
 so the run is 9 minutes longer than ci05. The partition's layout checks
 still end it.
+
+Run ci07 repeated ``.ci/run`` the same way on a clean clone of a20fd56,
+whose two-lane bench holds the cases added for surviving mutants. It passed
+every part with exit 0 in 46 minutes 23 seconds (the derivative's top
+function checks 18.0 minutes, the release partition's layout checks last at
+19.7), and again rebuilt both release GDS with the digests of release
+1.0.1.
