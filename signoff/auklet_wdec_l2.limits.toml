@@ -68,3 +68,8 @@ max = 300
 figure = "bench_bist_cycles"
 max = 3200
 
+
+# outline frozen with the derivative's RTL: 291.654 x 364.500 um, from 64% starting utilization in the partitions
+[[goal]]
+figure = "die_area_um2"
+max = 106308

@@ -23,3 +23,8 @@ modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
 
+
+# outline frozen with the derivative's RTL: 229.392 x 43.200 um, at 64% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9910
