@@ -46,11 +46,15 @@ check-own-faults:
 signoff-build:
 	$(MAKE) --no-print-directory partition_final top_final
 
+# --record writes the figures to runs/signoff.csv; a release run (SIGNOFF_RUN=--release) applies the
+# release bars and compares its figures with that record instead
+SIGNOFF_RUN ?= --record
+
 signoff-partition:
-	signoff run signoff/$(PART_LEVEL).toml --record
+	signoff run signoff/$(PART_LEVEL).toml $(SIGNOFF_RUN)
 
 signoff-top:
-	signoff run signoff/$(TOP_LEVEL).toml --record
+	signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_RUN)
 
 # the hand-off is written for the release alone
 SIGNOFF_STEPS := signoff-build signoff-partition signoff-top check-scan-final check-reset-x-final \
