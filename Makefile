@@ -67,6 +67,7 @@ include scripts/ci.mk
 include scripts/views.mk
 include scripts/handoff.mk
 include formal/formal.mk
+include formal/builder.mk
 
 synth: $(PART)/synth.v $(TOP)/synth.v
 partition: $(PART)/3_3_place.def $(PART)/$(PART_LEVEL).lef $(addprefix $(PART)/$(PART_LEVEL)_,slow.lib typical.lib fast.lib)

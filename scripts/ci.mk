@@ -50,6 +50,9 @@ ci-equivalence: ci-partition-final ci-top-final .WAIT $(PART)/eqcheck.pass $(TOP
 # proofs of the context's surviving mutants and its unreached branch
 ci.formal = $(MAKE) --no-print-directory check-formal
 
+# proofs of the builder's, header's and input units' surviving mutants
+ci.formal-builder = $(MAKE) --no-print-directory check-formal-builder
+
 # hand-off constraints against the project's, on the hand-off views
 ci.handoff = python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --out $(CI)/handoff --jobs $(THREADS)
 ci-handoff: ci-partition-final ci-top-final .WAIT handoff
@@ -83,7 +86,7 @@ ci-derivative: ci-top-route-early ci-partition-route-early ci-top-function ci-pa
 # Each check logs to its own file and prints one line, with the log's tail when it fails.
 CI_FLOW := partition-place partition-final top-place top-final equivalence partition-route top-route
 CI_CHECKS := partition-function top-function partition-early top-early partition-layout top-layout floorplan \
-	handoff formal lanes partition-route-early top-route-early
+	handoff formal formal-builder lanes partition-route-early top-route-early
 
 $(CI_FLOW:%=ci-%): ci-%:
 	@echo "pass $(CI_LABEL)$* (done $$(date +%T))"
@@ -99,6 +102,6 @@ $(CI_CHECKS:%=ci-%): ci-%:
 
 # the longest chain first, so that make gives its stages the free job slots
 ci: ci-partition-layout ci-top-layout ci-top-early ci-equivalence ci-floorplan ci-handoff ci-top-function \
-	ci-partition-function-early ci-formal
+	ci-partition-function-early ci-formal ci-formal-builder
 
 .PHONY: ci ci-l2 ci-derivative ci-partition-function-early $(CI_FLOW:%=ci-%) $(CI_CHECKS:%=ci-%)
