@@ -180,7 +180,8 @@ def main():
     text.append(table(["Chain", "Flops", "Inverts", "First flop", "Last flop"],
                       chain_rows(top_chains, str)) + "\n")
 
-    flags = 2 * dft.LANES
+    # the result packet keeps eight flags a partition at every lane count
+    flags = 8
     text.append("Memory BIST\n-----------\n")
     text.append(
         f"The fail flag of each macro is bit {flags}p + 2l + b of the BIST result, for partition p, lane l\n"
