@@ -11,7 +11,6 @@ import shutil
 import subprocess
 import sys
 
-LEVELS = ("wdec_partition", "auklet_wdec")
 MODES = ("func", "bist", "shift")
 CORNERS = {"SS": "slow", "FF": "fast"}
 GROUPS = ("west_in", "west_out", "east_in", "east_out", "test", "rst_n")
@@ -20,27 +19,27 @@ TOLERANCE = 1.0
 SESSION = "scripts/check_handoff_timing.tcl"
 
 
-def level_files(handoff, level, mode, corner):
+def level_files(handoff, levels, level, mode, corner):
     """Netlist, parasitics and block views of one level, as the hand-off folder holds them."""
-    folder = handoff if level == "auklet_wdec" else os.path.join(handoff, "wdec_partition")
+    part = levels["partition"]
+    folder = handoff if level == levels["top"] else os.path.join(handoff, part)
     files = {
         "netlist": os.path.join(folder, f"{level}.v"),
         "spef": os.path.join(folder, f"{level}.spef"),
         "sdc": os.path.join(folder, f"{level}.{mode}.sdc"),
         "block_libs": "",
     }
-    if level == "auklet_wdec":
+    if level == levels["top"]:
         view = "shift_" if mode == "shift" else ""
-        files["block_libs"] = os.path.join(handoff, "wdec_partition",
-                                           f"wdec_partition_{view}{CORNERS[corner]}.lib")
+        files["block_libs"] = os.path.join(handoff, part, f"{part}_{view}{CORNERS[corner]}.lib")
     return files
 
 
 def run_session(job):
     """One timer session; the hand-off's run under a file trace that shows what it opened."""
-    kind, level, mode, corner, files, out, sdc = job
+    kind, role, level, mode, corner, files, out, sdc = job
     name = f"{level}.{mode}.{corner}.{kind}"
-    env = dict(os.environ, HANDOFF_LEVEL=level, HANDOFF_CORNER=corner,
+    env = dict(os.environ, HANDOFF_LEVEL=level, HANDOFF_ROLE=role, HANDOFF_CORNER=corner,
                HANDOFF_NETLIST=files["netlist"], HANDOFF_SPEF=files["spef"],
                HANDOFF_BLOCK_LIBS=files["block_libs"], HANDOFF_SDC=sdc,
                HANDOFF_PATCHED_SEQ=os.path.join(out, "liberty", name),
@@ -95,10 +94,18 @@ def main():
     parser.add_argument("--handoff", required=True, help="the hand-off folder")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
+    parser.add_argument("--part-level", default=os.environ.get("PART_LEVEL", "wdec_partition"))
+    parser.add_argument("--top-level", default=os.environ.get("TOP_LEVEL", "auklet_wdec"))
+    parser.add_argument("--levels", nargs="+", help="the partition, the top or both (default)")
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     args = parser.parse_args()
+    levels = {"partition": args.part_level, "top": args.top_level}
+    roles = {level: role for role, level in levels.items()}
+    args.levels = args.levels or list(roles)
+    unknown = [level for level in args.levels if level not in roles]
+    if unknown:
+        parser.error(f"--levels takes {args.part_level} or {args.top_level}, not {' '.join(unknown)}")
     os.makedirs(args.out, exist_ok=True)
     if shutil.which("strace") is None or shutil.which("sta") is None:
         print("FAIL tools: strace and sta must both be on the path")
@@ -109,16 +116,16 @@ def main():
     for level in args.levels:
         for mode in args.modes:
             for corner in args.corners:
-                files = level_files(args.handoff, level, mode, corner)
+                files = level_files(args.handoff, levels, level, mode, corner)
                 missing = [path for key, path in files.items()
                            if path and key != "sdc" and not os.path.exists(path)]
                 if missing or not os.path.exists(files["sdc"]):
                     print(f"FAIL inputs/{level}/{mode}/{corner}: missing {' '.join(missing or [files['sdc']])}")
                     failed += 1
                     continue
-                jobs.append(("project", level, mode, corner, files, args.out,
+                jobs.append(("project", roles[level], level, mode, corner, files, args.out,
                              f"constraints/{level}.{mode}.sdc"))
-                jobs.append(("handoff", level, mode, corner, files, args.out, files["sdc"]))
+                jobs.append(("handoff", roles[level], level, mode, corner, files, args.out, files["sdc"]))
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         sessions = {name: (problems, slacks) for name, problems, slacks in pool.map(run_session, jobs)}
 

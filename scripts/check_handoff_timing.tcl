@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 # port groups
-if {$level eq "auklet_wdec"} {
+if {$::env(HANDOFF_ROLE) eq "top"} {
     set groups {
         west_in {west_in_valid west_in_dest[*] west_in_data[*] west_st_ready}
         west_out {west_in_ready west_st_valid west_st_data[*]}

@@ -56,10 +56,8 @@ signoff-partition:
 signoff-top:
 	signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_RUN)
 
-# the hand-off is written for the release alone
 SIGNOFF_STEPS := signoff-build signoff-partition signoff-top check-scan-final check-reset-x-final \
-	check-flat-timing check-macro-slack check-vt-share-final check-floorplan-final check-ir-bist \
-	$(if $(filter release,$(PRODUCT)),check-handoff)
+	check-flat-timing check-macro-slack check-vt-share-final check-floorplan-final check-ir-bist check-handoff
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS)

@@ -3,6 +3,8 @@
 set -u
 handoff=$(realpath "$1")
 out=$2
+part=${3:-wdec_partition}
+family=${4:-$part}
 rm -rf "$out"
 mkdir -p "$out"
 caught=0
@@ -11,17 +13,17 @@ missed=0
 # a copy of the hand-off folder's partition, with its constraints replaced
 plant() {
     local name=$1
-    mkdir -p "$out/$name/wdec_partition"
-    for file in "$handoff"/wdec_partition/*; do
-        ln -s "$file" "$out/$name/wdec_partition/"
+    mkdir -p "$out/$name/$part"
+    for file in "$handoff/$part"/*; do
+        ln -s "$file" "$out/$name/$part/"
     done
-    rm "$out/$name"/wdec_partition/*.sdc
+    rm "$out/$name/$part"/*.sdc
 }
 
 expect() {
     local name=$1 pattern=$2
     python3 scripts/check_handoff_sdc.py --handoff "$out/$name" --out "$out/$name.check" \
-        --levels wdec_partition --modes func --corners SS > "$out/$name.log" 2>&1
+        --part-level "$part" --levels "$part" --modes func --corners SS > "$out/$name.log" 2>&1
     local status=$?
     if [ $status -ne 0 ] && grep -Eq "$pattern" "$out/$name.log"; then
         echo "pass fault/$name: $(grep -E "$pattern" "$out/$name.log" | head -1)"
@@ -34,18 +36,20 @@ expect() {
 
 # release 1.0 delivered the project's own constraints, which source the sign-off helper
 plant release_1_0
-cp constraints/wdec_partition.sdc constraints/wdec_partition.func.sdc "$out/release_1_0/wdec_partition/"
-expect release_1_0 "^FAIL session/wdec_partition/func/SS/handoff: read /opt/signoff"
+for file in $(printf '%s\n' "$family.sdc" "$family.func.sdc" "$part.func.sdc" | sort -u); do
+    cp "constraints/$file" "$out/release_1_0/$part/"
+done
+expect release_1_0 "^FAIL session/$part/func/SS/handoff: read /opt/signoff"
 
 # one budget 10 ps longer, the west inputs' setup
 plant west_budget
 awk '/^set_input_delay .* -max [0-9.]+ \$trunk_in$/ { $(NF - 1) = sprintf("%.3f", $(NF - 1) + 10) } { print }' \
-    "$handoff/wdec_partition/wdec_partition.func.sdc" > "$out/west_budget/wdec_partition/wdec_partition.func.sdc"
-if cmp -s "$handoff/wdec_partition/wdec_partition.func.sdc" "$out/west_budget/wdec_partition/wdec_partition.func.sdc"; then
+    "$handoff/$part/$part.func.sdc" > "$out/west_budget/$part/$part.func.sdc"
+if cmp -s "$handoff/$part/$part.func.sdc" "$out/west_budget/$part/$part.func.sdc"; then
     echo "FAIL fault/west_budget: no budget was changed"
     missed=$((missed + 1))
 else
-    expect west_budget "^FAIL setup/wdec_partition/func/SS/west_in: "
+    expect west_budget "^FAIL setup/$part/func/SS/west_in: "
 fi
 
 echo "$caught caught, $missed missed"
