@@ -375,23 +375,39 @@ is left counted, so branch coverage stays below 100%.
 Formal proofs
 ~~~~~~~~~~~~~
 
-Mutants 101 and 29 of the top's draw and the branch at line 473 are settled by
-proofs in ``formal/``, which SymbiYosys runs through the target
-``check-formal`` of ``formal/formal.mk``. The target writes each mutant from
-``rtl/wdec_context.v`` into ``build/formal/`` as a renamed copy with the one
-change of the sign-off's draw, and stops if that change does not apply exactly
-once.
+Proofs in ``formal/`` settle mutants 101 and 29 of the top's draw, mutant 24
+of each level of the derivative and the branch at ``wdec_context.v`` line 473
+at both lane counts. Cover runs show how the two-beat arms of
+``wdec_part_input`` are reached at two lanes and where mutant 91 of the
+release's partition draw differs. SymbiYosys runs all of them through the
+target ``check-formal`` of ``formal/formal.mk``. The target writes each mutant
+from ``rtl/wdec_context.v`` into ``build/formal/`` as a renamed copy with the
+one change of the sign-off's draw, and stops if that change does not apply
+exactly once.
 
-The model holds the RTL of one context and of the word router, connected as in
-the partition. The context stands at the chunk where each mutant was drawn,
-chunk 5 (lane 2, context 1) for mutant 101 and chunk 1 (lane 0, context 1) for
-mutant 29, and the branch is proved at both. The lane's clock gate is modelled
-with its latch, so the context sees only the cycles in which the partition
-holds a block, is in reset or is in test mode. Everything else that reaches
-the two modules is a free input, limited only by the assumptions below. These
-inputs are the header table, the payload buffer, the reports and blocks of the
-other seven contexts, the table's read data and the packer's pops. The model
-starts in reset, and resets may come again at any time.
+The context model (``formal/context_miter.sv``) holds the RTL of one context
+and of the word router, connected as in the partition, at C = 8 or at C = 4.
+At C = 4 the context has the flow-through queue head of the derivative. The
+context stands at the chunk where each mutant was drawn:
+
+======================================  =====  =====================
+Mutant                                  C      Chunk (lane, context)
+======================================  =====  =====================
+top 101 of the release                  8      5 (2, 1)
+top 29 of the release                   8      1 (0, 1)
+top 24 of the derivative                4      1 (0, 1)
+partition 24 of the derivative          4      1 (0, 1)
+partition 91 of the release             8      7 (3, 1)
+======================================  =====  =====================
+
+The branch is proved at chunks 5 and 1 at C = 8 and at chunk 1 at C = 4. The
+lane's clock gate is modelled with its latch, so the context sees only the
+cycles in which the partition holds a block, is in reset or is in test mode.
+Everything else that reaches the two modules is a free input, limited only by
+the assumptions below. These inputs are the header table, the payload buffer,
+the reports and blocks of the other contexts, the table's read data and the
+packer's pops. The model starts in reset, and resets may come again at any
+time.
 
 ===========================================================  =================================================
 Assumption                                                   Reason
@@ -403,11 +419,15 @@ while a slot stays valid, its index, N, L, flags, word       a header is written
 counts and symbol counts do not change                       a token that needs the slot free
 a valid slot holds a block of its own parity                 ``wdec_header`` writes the slot of the parity
 in a valid slot, the empty flag is set exactly when N = 0,   the counts that ``wdec_header`` derives from N
-N = 0 gives no symbol, and a chunk holds 2 ((P - 1) div 8)
+N = 0 gives no symbol, and a chunk holds 2 ((P - 1) div C)
 symbols and 0, 1 or 2 more
+P is at most 32,768                                          ``wdec_header`` takes P = (N + 1) div 2 of a
+                                                             16-bit N
 the context decodes in every second cycle of its lane clock  :doc:`spec` (Context), the phase of ``wdec_lane``
 read data is valid only in the decode cycle after the        :doc:`spec` (Context), ``read_valid`` of
 context's own issue                                          ``wdec_lane``
+a pop of queued pairs alone (``pop_held``) comes only with   ``wdec_packer`` forms it from the queued flags
+a pop of a queued head                                       of the round that it pops
 ===========================================================  =================================================
 
 A mutant proof holds two copies of the model on the same inputs, one with the
@@ -419,60 +439,166 @@ report, need and took go only to the router, so the router's outputs stand
 for them. The branch proof asserts on one copy that the branch condition never
 holds.
 
-Both close by k-induction with lemmas that are asserted and proved with them.
-For mutant 101 every register of the two copies is equal but ``ready`` and the
-early report's need and base. Where ``ready`` differs, the context is in its
-block with every round granted, and the router is in one of the three places
-of the survivor table. For the branch, the context's block and a round 0
-granted ahead keep their slots, no grant comes after the last, and a context
+All proofs close by k-induction with lemmas that are asserted and proved with
+them. For mutant 101 every register of the two copies is equal but ``ready``
+and the early report's need and base. Where ``ready`` differs, the context is
+in its block with every round granted, and the router is in one of the three
+places of the survivor table. For the branch, the context's block and a round
+0 granted ahead keep their slots, no grant comes after the last, and a context
 that waits for a grant holds no finished pair that it has not reported.
 Mutant 29's proof asserts the branch as well, and every register equal.
+Mutant 24 of the derivative's top is the same change as mutant 29, and its
+proof at C = 4 has the same lemmas.
+
+Mutant 24 of the derivative's partition drops bit 15 of ``symbols_left`` from
+the compare with 0 in ``issue``, so it is settled by a proof that the bit is
+never set. A load takes the header's symbol count, which is at most
+2 x 8,191 + 2 = 16,384 at C = 4. A decode takes a symbol only with its bit of ``allow``,
+and ``allow`` was worked out from the count left, so the count never wraps
+below 0. The lemmas bound the count by 16,384, tie each bit of ``allow`` and
+every decode in assembly to the count left, and keep an idle context at no
+symbol.
 
 A proof is shown to fail when it is weakened, and each such run must fail for
 ``check-formal`` to pass. Its counterexample comes from bounded model checking.
 Steps count clock phases, two a cycle.
 
-================  =====================================================  ==============================================
-Task              Change                                                 Counterexample
-================  =====================================================  ==============================================
-``ports101``      the context's report, need and took are compared too   report differs after the last grant (step 11)
-``open101``       the slot rule is dropped, and the stream is narrowed   the router comes round to the held block four
-                  to blocks without payload and contexts that have       blocks on, and only the mutant reports for it,
-                  reported                                               so the grants differ (step 19)
-``open29``        the counts derived from N are dropped                  an empty flag on a block with pairs lets a
-                                                                         grant follow the last one, the branch is
-                                                                         taken and the pops differ (step 13)
-``open_branch``   the counts derived from N are dropped                  the branch is taken (step 9)
-================  =====================================================  ==============================================
+===================  =====================================================  ==============================================
+Task                 Change                                                 Counterexample
+===================  =====================================================  ==============================================
+``ports101``         the context's report, need and took are compared too   report differs after the last grant (step 11)
+``open101``          the slot rule is dropped, and the stream is narrowed   the router comes round to the held block four
+                     to blocks without payload and contexts that have       blocks on, and only the mutant reports for it,
+                     reported                                               so the grants differ (step 19)
+``open29``           the counts derived from N are dropped                  an empty flag on a block with pairs lets a
+                                                                            grant follow the last one, the branch is
+                                                                            taken and the pops differ (step 13)
+``open_branch``      the counts derived from N are dropped                  the branch is taken (step 9)
+``open24_l2``        as ``open29``, at C = 4                                the pops differ (step 13)
+``open_symbols_l2``  the bound on P is dropped                              a block of P = 65,533 loads 32,768 symbols
+                                                                            and sets bit 15 (step 7)
+===================  =====================================================  ==============================================
 
 Cover runs show that the mutant's ``ready`` does differ, with the router at
 each of its three places, and that a waiting context assembles pairs and
-reports them early. A proof that ends undecided or runs out of time (1,800
-seconds a task) fails the target, and so does a cover that is not reached.
+reports them early, which ``reach_branch_l2`` repeats at C = 4. A proof that ends undecided or runs
+out of time (1,800 seconds a task) fails the target, and so does a cover that
+is not reached.
 
-The figures below come from one run of ``check-formal`` at four threads, which
-took 12 minutes 4 seconds. The bounded check of ``open101`` takes most of it,
-and its time varies from run to run (623 seconds in an earlier run of the same
-model).
+Two-beat removal at two lanes
+'''''''''''''''''''''''''''''
 
-================  ===================================================  ========  ========
-Task              Method                                               Result    Time (s)
-================  ===================================================  ========  ========
-``miter101``      k-induction over 3 steps, chunk 5                    pass      227
-``miter29``       k-induction over 10 steps, chunk 1, with the branch  pass      262
-``branch5``       k-induction over 10 steps, chunk 5                   pass      27
-``reach101``      four covers, reached by step 15                      pass      26
-``reach_branch``  two covers, reached at step 9                        pass      28
-``ports101``      bounded model check                                  fail      139
-``open101``       bounded model check                                  fail      723
-``open29``        bounded model check                                  fail      132
-``open_branch``   bounded model check                                  fail      116
-================  ===================================================  ========  ========
+The input model (``formal/router_input.sv``) holds ``wdec_part_input`` and the
+router at C = 4, with the payload stream, the header table and the contexts'
+reports and needs as free inputs. Its covers are limited to well-formed
+blocks:
 
-The assumptions are taken from ``wdec_header`` and ``wdec_lane`` by reading
-and are not proved on those modules, and each mutant is proved at the chunk of
-its own draw. The sign-off command counts only the mutants that its own proofs
-settle, so both remain survivors in its figures.
+===========================================================  =================================================
+Assumption                                                   Reason
+===========================================================  =================================================
+a payload beat arrives only against one of 8 credits         the top's credit count (:doc:`spec`, Dispatcher)
+the slot rules of the context model, with the router alone   as above
+as the unit that holds a slot
+the offsets are good and the chunks' word counts add up to   ``wdec_header`` takes each count from the offsets
+L                                                            and the last one from L
+a context needs a word only while its chunk has one left     the need of :doc:`spec` (Refill handshake)
+no length error is raised                                    blocks whose words are all taken
+===========================================================  =================================================
+
+The router frees two beats in one cycle when the last round of a block starts
+at word 5, 6 or 7 of a beat and takes enough words to reach into the next one.
+The cover reaches the removal at step 6 (cycles here, one clock) with a block
+of P = 12 and L = 9 whose chunks hold 3, 3, 0 and 3 words. Its three rounds
+take 3 words each, so the last grant frees both beats. A beat of the next block
+behind them gives the shift of the buffer by two entries at step 7. An encoded
+block reaches the arms only when the rounds before the last one end 5 to 7
+words into a beat and at least two chunks take their last word in the last
+round. A chunk takes a word in its last round only when its last two pairs
+hold more than 16 bits, which codes of about 2 bits a weight almost never
+give. The two-lane case ``straddle`` of ``model/gen_cases.py`` has 24 such
+blocks, three on each partition, each followed by a block of N = 256. In a run
+of the two-lane bench on a scratch copy of the RTL that prints both arms, the
+case passed every check and each of the 24 blocks took both arms, except one
+on partition 3 whose next beat had not yet arrived.
+
+Mutant 91 of the release's partition
+''''''''''''''''''''''''''''''''''''
+
+The mutant lets a context leave its block while a word of the block is on the
+router's bus. The cover ``reach91`` finds the two contexts asking for a read
+in different issue cycles at step 7. In its trace chunk 7 has no symbol in a
+block of one round but is given words, and the round 0 word arrives in the
+cycle after the grant. The mutant context leaves the block in that cycle and loads
+the next one, whose header is here, and so issues its first read two cycles
+before the original context. A word of the block arrives after the chunk's
+last symbol only when the offsets give the chunk a word beyond its code bits,
+which the encoder never writes. Such a word raises the length flag only when
+it is left at the end of the block, as in the ``errors`` case. A word that the
+refill rule hands out raises no flag: round 0 gives one to a chunk without a
+pair, and the last round gives one to a chunk whose held bits are low. The
+mutant is therefore not equivalent. A case that kills it needs such a block
+followed by a block whose first east beat waits on chunk 7 and whose beat
+cycles are checked.
+
+Mutants of ``pair_single``
+''''''''''''''''''''''''''
+
+The mutants of ``~half`` in ``pair_single`` (partition 90, 95 and 106 of the
+release at chunks 0, 6 and 4, and partition 90 of the derivative at chunk 0)
+all remove the single last symbol of an odd chunk from ``closing``. That
+changes the early report only if the context waits on its next pair (``waiting``)
+in the decode that takes that symbol. The single last pair of a chunk is its
+pair in the block's last round, so by then the context has reported for that
+round, or the round has been granted as the last one, and ``waiting`` is 0 in
+both. This is not proved. A miter of the mutant at C = 4, chunk 0, found no
+difference in 18 steps (6 minutes), and the property that ``waiting`` and
+``pair_single`` never hold together in a decode cycle held for 30 steps at C =
+4 and at C = 8, chunk 0 (about 5 minutes each). k-induction fails on the
+property, since it needs the count of rounds that the context has been
+granted, which no register of the context holds. These runs are not part of
+``check-formal``.
+
+Tasks and times
+'''''''''''''''
+
+The whole target took 8 minutes 57 seconds in one run at three threads. The
+times below come from a second run in which each task ran alone, with one
+solver process at a time. The bounded check of ``open101`` takes the longest,
+and its time varies from run to run.
+
+===================  ===================================================  ========  ========
+Task                 Method                                               Result    Time (s)
+===================  ===================================================  ========  ========
+``miter101``         k-induction over 3 steps, C = 8, chunk 5             pass      198
+``miter29``          k-induction over 10 steps, C = 8, chunk 1, with      pass      375
+                     the branch
+``branch5``          k-induction over 10 steps, C = 8, chunk 5            pass      3
+``miter24_l2``       k-induction over 10 steps, C = 4, chunk 1, with      pass      97
+                     the branch
+``symbols_l2``       k-induction over 10 steps, C = 4, chunk 1            pass      2
+``reach101``         four covers, reached by step 15                      pass      23
+``reach_branch``     two covers, reached at step 9                        pass      3
+``reach_branch_l2``  two covers at C = 4, reached at step 9               pass      2
+``reach_pop2_l2``    two covers on the input model, reached by step 7     pass      1
+``reach91``          one cover, C = 8, chunk 7, reached at step 7         pass      4
+``ports101``         bounded model check                                  fail      66
+``open101``          bounded model check                                  fail      449
+``open29``           bounded model check                                  fail      27
+``open_branch``      bounded model check                                  fail      10
+``open24_l2``        bounded model check                                  fail      16
+``open_symbols_l2``  bounded model check                                  fail      7
+===================  ===================================================  ========  ========
+
+The assumptions are taken from ``wdec_header``, ``wdec_lane`` and
+``wdec_packer`` by reading and are not proved on those modules, and each
+mutant is proved at the chunk of its own draw. The sign-off command counts
+only the mutants that its own proofs settle, so the mutants proved here
+remain survivors in its figures. Release mutant 4 of the partition
+(``payload_pop[0]`` stuck at 0 in the compare of the two-beat arm) is not
+proved at C = 8. It differs only on a removal of three beats, which needs the
+last grant of a block to free two beats in the cycle in which a round 0
+granted ahead with a whole beat is released. A proof needs the word counts of
+all eight chunks, which the context model leaves free.
 
 Results
 -------

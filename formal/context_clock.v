@@ -26,6 +26,7 @@ module context_clock;
     (* anyseq *) reg         read_valid;
     (* anyseq *) reg [31:0]  entry;
     (* anyseq *) reg         pop;
+    (* anyseq *) reg         pop_held;
 
     context_miter u_miter (
         .clk               (clk),
@@ -49,7 +50,8 @@ module context_clock;
         .decode_step       (decode_step),
         .read_valid        (read_valid),
         .entry             (entry),
-        .pop               (pop)
+        .pop               (pop),
+        .pop_held          (pop_held)
     );
 
 endmodule

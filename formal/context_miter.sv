@@ -1,6 +1,7 @@
 // a context and the word router, connected as in the partition
 module context_side #(
     parameter CHUNK = 5,
+    parameter CHUNKS = 8,
     parameter MUTANT = 0
 ) (
     input  wire         clk,
@@ -30,6 +31,7 @@ module context_side #(
     input  wire         read_valid,
     input  wire [31:0]  entry,
     input  wire         pop,
+    input  wire         pop_held,
 
     output wire         grant,
     output wire         grant_last,
@@ -49,9 +51,12 @@ module context_side #(
     output wire         need,
     output wire         took,
     output wire         head_valid,
+    output wire         head_queued,
     output wire [9:0]   head,
     output wire         overrun
 );
+
+    localparam FLOW_THROUGH = (CHUNKS < 8) ? 1 : 0;
 
     wire [7:0]  context_report;
     wire [7:0]  context_need;
@@ -62,8 +67,12 @@ module context_side #(
     assign context_took = (others_took & ~(8'd1 << CHUNK)) | ({7'd0, took} << CHUNK);
     assign context_block = (others_block & ~(16'd3 << (2 * CHUNK))) | ({14'd0, block} << (2 * CHUNK));
 
+    wire [CHUNKS-1:0]    chunk_valid;
+    wire [CHUNKS-1:0]    chunk_standby;
+    wire [32*CHUNKS-1:0] chunk_data;
+
     wdec_word_router #(
-        .CHUNKS (8),
+        .CHUNKS (CHUNKS),
         .VIEW   (2)
     ) u_router (
         .clk               (clk),
@@ -76,27 +85,32 @@ module context_side #(
         .block_offsets_bad (block_offsets_bad),
         .block_pairs       (block_pairs),
         .block_length      (block_length),
-        .block_words       (block_words),
-        .context_report    (context_report),
-        .context_need      (context_need),
-        .context_took      (context_took),
-        .context_block     (context_block),
+        .block_words       (block_words[32*CHUNKS-1:0]),
+        .context_report    (context_report[CHUNKS-1:0]),
+        .context_need      (context_need[CHUNKS-1:0]),
+        .context_took      (context_took[CHUNKS-1:0]),
+        .context_block     (context_block[2*CHUNKS-1:0]),
         .grant             (grant),
         .grant_last        (grant_last),
         .grant_ahead       (grant_ahead),
         .router_block      (router_block),
-        .word_valid        (word_valid),
-        .word_standby      (word_standby),
+        .word_valid        (chunk_valid),
+        .word_standby      (chunk_standby),
         .word_block        (word_block),
-        .word_data         (word_data),
+        .word_data         (chunk_data),
         .length_error      (length_error)
     );
+
+    assign word_valid = {{(8-CHUNKS){1'b0}}, chunk_valid};
+    assign word_standby = {{(8-CHUNKS){1'b0}}, chunk_standby};
+    assign word_data = {{(256-32*CHUNKS){1'b0}}, chunk_data};
 
     generate
         if (MUTANT) begin : g_mutant
             wdec_context_mutant #(
-                .QUEUE      (5),
-                .BITS_DEPTH (6)
+                .QUEUE        (5),
+                .BITS_DEPTH   (6),
+                .FLOW_THROUGH (FLOW_THROUGH)
             ) u_context (
                 .clk               (lane_clk),
                 .reset             (reset),
@@ -126,14 +140,17 @@ module context_side #(
                 .need              (need),
                 .took              (took),
                 .pop               (pop),
+                .pop_held          (pop_held),
                 .head_valid        (head_valid),
+                .head_queued       (head_queued),
                 .head              (head),
                 .overrun           (overrun)
             );
         end else begin : g_original
             wdec_context #(
-                .QUEUE      (5),
-                .BITS_DEPTH (6)
+                .QUEUE        (5),
+                .BITS_DEPTH   (6),
+                .FLOW_THROUGH (FLOW_THROUGH)
             ) u_context (
                 .clk               (lane_clk),
                 .reset             (reset),
@@ -163,7 +180,9 @@ module context_side #(
                 .need              (need),
                 .took              (took),
                 .pop               (pop),
+                .pop_held          (pop_held),
                 .head_valid        (head_valid),
+                .head_queued       (head_queued),
                 .head              (head),
                 .overrun           (overrun)
             );
@@ -173,7 +192,8 @@ module context_side #(
 endmodule
 
 module context_miter #(
-    parameter CHUNK = 5
+    parameter CHUNK = 5,
+    parameter CHUNKS = 8
 ) (
     input  wire         clk,
     input  wire         reset,
@@ -200,7 +220,8 @@ module context_miter #(
     input  wire         decode_step,
     input  wire         read_valid,
     input  wire [31:0]  entry,
-    input  wire         pop
+    input  wire         pop,
+    input  wire         pop_held
 );
 
     // the lane's clock gate (wdec_clock_gate): open while a block is held, in reset or in test
@@ -232,10 +253,13 @@ module context_miter #(
     wire         need            [0:1];
     wire         took            [0:1];
     wire         head_valid      [0:1];
+    wire         head_queued     [0:1];
     wire [9:0]   head            [0:1];
     wire         overrun         [0:1];
 
 `ifdef MITER
+    localparam SIDES = 2;
+`elsif DIFFERS
     localparam SIDES = 2;
 `else
     localparam SIDES = 1;
@@ -244,8 +268,13 @@ module context_miter #(
     genvar s;
     generate
         for (s = 0; s < SIDES; s = s + 1) begin : g_side
+            // the packer's pop of queued pairs alone is a pop of a queued head
+            wire side_pop_held;
+            assign side_pop_held = pop_held & pop & head_queued[s];
+
             context_side #(
                 .CHUNK  (CHUNK),
+                .CHUNKS (CHUNKS),
                 .MUTANT (s)
             ) u_side (
                 .clk               (clk),
@@ -271,6 +300,7 @@ module context_miter #(
                 .read_valid        (read_valid),
                 .entry             (entry),
                 .pop               (pop),
+                .pop_held          (side_pop_held),
                 .grant             (grant[s]),
                 .grant_last        (grant_last[s]),
                 .grant_ahead       (grant_ahead[s]),
@@ -288,6 +318,7 @@ module context_miter #(
                 .need              (need[s]),
                 .took              (took[s]),
                 .head_valid        (head_valid[s]),
+                .head_queued       (head_queued[s]),
                 .head              (head[s]),
                 .overrun           (overrun[s])
             );
@@ -357,9 +388,11 @@ module context_miter #(
         lane_reset_before <= reset;
     end
 
+    localparam ROUND_SHIFT = (CHUNKS == 8) ? 3 : 2;
+
     wire [15:0] rounds_less [0:1];
-    assign rounds_less[0] = (block_pairs[15:0] - 16'd1) >> 3;
-    assign rounds_less[1] = (block_pairs[31:16] - 16'd1) >> 3;
+    assign rounds_less[0] = (block_pairs[15:0] - 16'd1) >> ROUND_SHIFT;
+    assign rounds_less[1] = (block_pairs[31:16] - 16'd1) >> ROUND_SHIFT;
 
     // what the partition guarantees the router and the context
     integer p;
@@ -401,8 +434,12 @@ module context_miter #(
                     assume (block_index[2*p] == p[0]);
 `ifndef OPEN_HEADER
                     // wdec_header: N = 0 sets the empty flag and gives no pair, and a chunk holds
-                    // 2 (P - 1) div 8 symbols and 0, 1 or 2 more
+                    // 2 (P - 1) div C symbols and 0, 1 or 2 more
                     assume (block_empty[p] == (block_pairs[16*p +: 16] == 16'd0));
+`ifndef OPEN_PAIRS
+                    // P = (N + 1) div 2 of a 16-bit N
+                    assume (block_pairs[16*p +: 16] <= 16'd32768);
+`endif
                     if (block_pairs[16*p +: 16] == 16'd0) begin
                         assume (block_symbols[16*p +: 16] == 16'd0);
                     end else begin
@@ -697,6 +734,48 @@ module context_miter #(
         end
     end
 `endif
+`endif
+
+`ifdef SYMBOLS
+    // bit 15 of the count that the issue of wdec_context.v line 240 compares with 0
+    always @(*) begin
+        if (checking) begin
+            assert (!`ORIGINAL.symbols_left[15]);
+        end
+    end
+
+`ifdef LEMMAS
+    // the count never exceeds a chunk's symbols at C = 4, and a decode never takes more than
+    // the count left
+    integer a;
+    always @(*) begin
+        if (checking) begin
+            assert (`ORIGINAL.symbols_left <= 16'd16384);
+            assert (`ORIGINAL.symbols_none == (`ORIGINAL.symbols_left == 16'd0));
+            for (a = 0; a < 4; a = a + 1) begin
+                if (`ORIGINAL.allow[a]) begin
+                    assert (`ORIGINAL.symbols_left > a);
+                end
+            end
+            if (`ORIGINAL.decoded_valid) begin
+                assert (step_before && !lane_reset_before);
+                assert ({13'd0, `ORIGINAL.taken_count} <= `ORIGINAL.symbols_left);
+            end
+            if (!`ORIGINAL.active) begin
+                assert (`ORIGINAL.symbols_none && `ORIGINAL.allow == 4'd0 && !`ORIGINAL.decoded_valid);
+            end
+        end
+    end
+`endif
+`endif
+
+`ifdef DIFFERS
+    // the mutant context asks the lane for a read in another issue cycle than the original
+    always @(*) begin
+        if (checking) begin
+            cover (!decode_step && issue[0] != issue[1]);
+        end
+    end
 `endif
 
 endmodule
