@@ -6,7 +6,8 @@ was shown on a concrete case that breaks the plan, and the plan was changed
 before the specification was written. Findings R1 to R11 come from the first
 review of the plan. Findings S1 to S4 come from a second review of the
 corrected plan, and their fixes are part of :doc:`spec` and :doc:`interface`.
-Findings D1 and D2 come from a review of the two-lane derivative.
+Findings D1 and D2 come from a review of the two-lane derivative, and E1 to
+E4 from a reading of its first sign-off.
 
 Bench runs are named by their ``+test`` argument in the top-level testbench
 (``tb/auklet_wdec_tb.sv``). The floorplan check is ``scripts/check_floorplan.tcl``
@@ -177,3 +178,49 @@ on the placed design.
        (:doc:`interface`, Coding).
      - ``agree`` (encoder and decoder at C = 4), ``channel``
        (``weights_per_lane_cycle_channel`` 2.846)
+   * - E1
+     - The bubble check compared beat gaps, and the content of the next
+       block alone could fail it. At two lanes an N = 2048 block followed by
+       a block whose chunks open with 5, 4, 5 and 4 bits gave 8 cycles to
+       the next block against at most 6 inside, and the sequence was changed
+       to end with a Laplacian block, which hid the case.
+     - high
+     - The bubble is defined by the lanes' table reads (:doc:`spec`, Block
+       boundaries) and measured at the macro pins: a context may lose no
+       read slot between its last read of a block and its first read of the
+       next once the next block's words can be at the lane. The sequence is
+       back in ``boundary`` beside the Laplacian one, and the lanes lose no
+       lookup there at either lane count. The beat gap is still printed. A
+       context held back 2 or 3 cycles at a new block, and a table-ready
+       flag 24 cycles late, fail the check (``make check-bench-faults``).
+     - ``workload`` and ``latency`` (``boundary_lost_lookups`` 0 at both
+       lane counts), ``boundary``
+   * - E2
+     - The two arms of ``wdec_part_input`` that remove two payload beats in
+       one cycle were not reached at two lanes, and whether they can be was
+       not analysed.
+     - low
+     - A cover on the input stage and word router at C = 4 reaches them: a
+       block whose last round takes words from two beats frees both with its
+       last grant. Encoder output reaches this only with long codes at the
+       end of its chunks, so the case ``straddle`` builds 24 such blocks.
+     - ``reach_pop2_l2`` (``check-formal``), ``short`` at two lanes
+       (``straddle``)
+   * - E3
+     - Survivors of the mutant draws were explained by reading alone, and
+       one proof covered four lanes only.
+     - medium
+     - Each was answered by a case or check that kills it, a proof of
+       equivalence under the stated rules with a weakened proof that fails,
+       or a statement of why neither was had (:doc:`verification`, the two
+       survivor tables). The reading was wrong for release partition 91,
+       which is not equivalent, and for the address of top 103's stale write.
+     - ``check-formal``, ``check-formal-builder``, the table-write check of
+       ``bist`` and ``bist_fault``
+   * - E4
+     - ``table_ready_cycles`` at two lanes subtracted the four-lane decode
+       latency of 7 cycles, so it was only a bound.
+     - low
+     - :doc:`spec` (Block timing) derives 10 cycles for the ``table`` case at
+       two lanes, and the bench subtracts it.
+     - ``latency`` (``table_ready_cycles`` 272 at both lane counts)

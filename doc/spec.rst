@@ -252,7 +252,8 @@ written through one register station to address w of the shadow macro of
 every lane at once. The table is ready at most 272 cycles after the cycle in
 which the header's first beat is on ``in_data``. With the block's payload
 waiting and its lanes idle, the first east beat of the block leaves 7 cycles
-after the table-ready flag is set (the decode latency).
+after the table-ready flag is set at ``LANES`` = 4 (the decode latency), and
+10 cycles after it for the ``table`` case at ``LANES`` = 2 (Block timing).
 
 Context
 ~~~~~~~
@@ -486,8 +487,73 @@ issues them in cycles 8, 10, 12 and 14 and decodes the last in cycle 15. Its
 second pair is taken through the flow-through head in cycle 16, and the beat
 passes the east port in cycle 17, within the 17 cycles from west to east.
 Without the flow-through head the beat would leave in cycle 18. The same
-first reads lengthen the decode latency after the table-ready flag, and the
-no-bubble margin at a block boundary shrinks with it.
+first reads lengthen the decode latency after the table-ready flag.
+
+The decode latency follows from these rules too. Let cycle 0 be the first
+cycle in which the table-ready flag reads 1, with the block's payload waiting
+and its lanes idle. An idle context that holds the block issues a read in its
+first slot, so one context of each lane issues in cycle 0 and the other in
+cycle 1. The ``table`` case opens with symbols 0 to 15 in order, and chunk c
+takes pairs c and 4 + (c + 3) mod 4 into beat 0 at C = 4:
+
+=====  ====  =======  =================  =====
+Chunk  Lane  Context  First four codes   Reads
+=====  ====  =======  =================  =====
+0      0     0        1, 3, 4, 3 bits    2
+1      0     1        4, 5, 8, 8 bits    4
+2      1     0        8, 8, 8, 8 bits    4
+3      1     1        8, 8, 5, 5 bits    4
+=====  ====  =======  =================  =====
+
+No two of the first four codes of chunks 1 to 3 fit in one 8-bit window.
+Both contexts of lane 1 need four reads, so the one that issues second reads
+in cycles 1, 3, 5 and 7 and decodes its last symbol in cycle 8. Its pair of
+round 1 is taken through the flow-through head in cycle 9, when the packer
+writes beat 0, and the beat passes the east port in cycle 10. The decode
+latency of the ``table`` case is therefore 10 cycles at ``LANES`` = 2. At
+``LANES`` = 4 beat 0 is round 0, every chunk needs at most two reads for its
+pair, the last decode is in cycle 4 and the beat leaves in cycle 7, the
+decode latency of Canonical table.
+
+Block boundaries
+^^^^^^^^^^^^^^^^
+
+A lane reads the macro of its block's parity, macro A for parity 0 and B for
+parity 1, and its contexts issue in turn, so each context owns every second
+cycle of the lane (its slots). The lane clock runs without a break while the
+partition holds a block. A context that decodes the last symbols of block k
+leaves the block in the next cycle, which is its next slot, and starts block
+k+1 there, from its standby word if round 0 of block k+1 was granted ahead.
+It issues its first read of block k+1 in that slot whenever the table of
+block k+1 is active, whether or not a word has arrived. A context in a block
+issues a read in every slot while the block's table is active and the chunk
+has symbols left, also when its queue is full or its buffer is short of bits.
+
+With the next table active, a context's first read of block k+1 therefore
+comes exactly two cycles after its last read of block k, and no slot is
+lost. A decode bubble is measured at the macro pins by this rule. A context
+loses a lookup in each of its slots that lies after its last read of block
+k's macro and before its first read of block k+1's macro, and at or after
+cycle 7 of the pipeline above counted from the west transfer of block
+k+1's first payload beat, the earliest cycle in which block k+1's words can
+be at the lane. A lane's loss is the sum over its two contexts. The
+requirement holds when no lane loses a lookup at a boundary that follows a
+block of 300 cycles or more from its first to its last east beat.
+
+The last write of a build is followed by the build's done flag and then by
+the table-ready flag, so a read of the new table can come 2 cycles after its
+last write at the earliest. The cycles from the last write to the first read
+of the next block, less these 2, are the table slack of a boundary, and a
+table-ready flag that is later than the slack costs lookups.
+
+A context can also pass a slot without a read for two reasons other than the
+table. If the header of block k+1 has not arrived, its payload has not
+either, so no slot counts. If the context has decoded its last symbols before
+the grant of a word that it is still owed (a word taken ahead of its grant,
+or a chunk with more words than its codes fill), it stays in block k until
+that grant. No judged boundary has shown this. East back-pressure does not
+remove reads, but a context with a full queue takes no symbol from its
+reads, so the rule is judged only with ``east_ready`` held at 1.
 
 Memory BIST
 -----------

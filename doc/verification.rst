@@ -24,6 +24,18 @@ unknown data while its enable is low, and it can hold one memory fault chosen
 by plusargs (Memory faults). The kit's own Verilog model writes the OR of the
 new and the old word and is not used.
 
+The macro model also reports its own pin activity to the bench through the
+package ``auklet_wdec_pins`` (``tb/auklet_wdec_pins.svh``), which both
+include. Each instance numbers itself 8p + 2l + t from its hierarchical name,
+as the BIST result bit, and at every rising edge with its enable high it
+records a read, or a write with its address, stamped with the bench's cycle.
+The macros are the design's boundary to a part that the bench supplies, so
+this observes pins, as the bench does at the ports, and reaches no signal
+inside the design. Every case checks that each macro of the lane count
+reports and no other. The bench does not see ``bist_en``. From the transfer
+of an accepted BIST start to the first beat of its answer it judges only the
+writes of a build and ignores every other macro access.
+
 The bench is not run in the four-state simulator. Only the reset X check of
 ``scripts/x_check.py`` runs in four states, and finds every control output of
 both levels known by the fifth edge of the reset.
@@ -79,6 +91,12 @@ held beat                ``east_valid[p]`` and ``west_st_valid`` stay 1 with unc
                          the beat is taken
 control outputs          ``west_in_ready``, ``east_valid`` and ``west_st_valid`` are never X or Z
                          after reset
+table write              outside BIST a macro is written only by a build: addresses 0 to 255 in
+                         order, one a cycle, the same address of the same table in every lane of
+                         the partition at once, into the table of the parity of the next block whose
+                         header has passed the west port; at the end of a case every header has had
+                         one build
+table read               no macro is read before a build has written it
 reset                    as described below
 watchdog                 no transfer at any port for 8,000 cycles, or a case longer than its cycle
                          allowance, fails the run
@@ -107,13 +125,14 @@ cases in turn, with a reset before each.
 Run                         Cases               Stimulus and checks beyond the common ones
 ==========================  ==================  ============================================================
 ``+test=workload``          workload            every east output ready; throughput figure of at least 2.5;
-                                                no decode bubble at a block boundary
+                                                no lookup lost at a block boundary (Decode bubbles)
 ``+test=latency``           latency, table,     west-to-east figure on the block whose table was built
                             timing              before its payload came; the same blocks on each partition
                                                 in turn, whose east beats must come at the same cycles on
                                                 every partition; table-ready figure on the first block of
                                                 table; every east beat of timing at the cycle that
-                                                :doc:`spec` (Block timing) gives
+                                                :doc:`spec` (Block timing) gives; no lookup lost at a
+                                                boundary that the cases hold
 ``+test=bist``              bist, bist_refused  BIST figure; the result packet names no failing macro; a
                                                 second run started directly behind a header of N = 0; at
                                                 least one BIST start answered with type 8'h03
@@ -254,11 +273,15 @@ Figure                       Measured as                                        
                              east beat, for blocks whose table was built before the payload came; the
                              largest is printed
 ``table_ready_cycles``       first east beat less the west transfer of the header's first beat, less     at most 300
-                             the header latency (5) and the decode latency (7)
+                             the header latency (5) and the decode latency (7 at four lanes, 10 at two)
 ``bist_cycles``              cycles from the transfer of the BIST start packet to the last beat of its   at most 3200
                              answer
 ``boundary_cycles``          cycles from a short block's first east beat to the next block's, when the   at most 300
                              next header came before that beat; the largest is printed (two lanes)
+``boundary_lost_lookups``    lookups lost by all lanes at the judged boundaries of the run               0
+``boundary_table_slack``     the least table slack of the run's judged boundaries                        none
+``boundary_gap_excess``      the most by which the beat gap after a block of 300 cycles or more exceeds  none
+                             the largest gap inside it
 ===========================  ==========================================================================  ============
 
 The ``channel`` case of the two-lane bench prints
@@ -269,10 +292,72 @@ The header latency is the trunk path of :doc:`spec` (header, first beat to
 first header beat), and the decode latency is the partition's, from the
 table-ready flag to the first east beat (:doc:`spec`, Canonical table).
 
-The decode bubble check of ``workload`` takes every block whose east beats
-span 300 cycles or more and that is followed by another block on the same
-partition. The gap from its last beat to the first beat of the next block
-must not exceed the largest gap between two beats inside it.
+Decode bubbles
+~~~~~~~~~~~~~~
+
+A bubble is judged by the rule of :doc:`spec` (Block boundaries) from the
+macro model's record. The bench assigns every read of a table to the block
+whose build last completed in that table, and every read to a context by the
+parity of its cycle. A boundary is judged after every block whose east beats
+span 300 cycles or more, when the next block on the partition has a payload
+that passed the west port before the block's last east beat. For each
+context the bench takes its last read of the block and its first read of the
+next one and counts the slots between them, from the later of its next slot
+and the cycle 7 cycles after the next block's first payload beat. It prints
+one line for each judged boundary, with the loss of each lane and the cycles
+from the build's last write to the first read of the new table, then the
+figures of the run. Any lost lookup fails the run with ``BENCH FAIL decode
+bubble``. A judged boundary at which a context has no read of one of the two
+blocks also fails the run, so the rule cannot pass without a measure.
+
+The rule is applied in ``workload`` (and ``channel`` at two lanes), where a
+case without a judged boundary fails, and in every case of ``latency``. Both
+runs hold every ``east_ready`` at 1. The runs with random or held
+back-pressure are not judged, because a context with a full queue keeps
+reading and takes nothing.
+
+The beat gaps at these boundaries are still printed for every block of 300
+cycles or more that is followed by another block, with the largest gap inside
+the block, and ``boundary_gap_excess`` gives the most by which a boundary gap
+exceeds it. This is not judged, since the next block's own opening reads set
+the gap. At two lanes a block whose codes share no read leaves its first beat
+8 cycles after the long block's last, against at most 6 inside it, with no
+lookup lost.
+
+The planted faults of ``tests/faults/bench_faults.py`` (``make
+check-bench-faults``) show that the rule fails when the table swap is held
+back. The script copies the RTL under ``build/bench_faults/``, plants one
+change, and runs ``workload`` and ``latency`` through the sign-off command's
+bench with a scratch configuration there. It passes only if the clean RTL
+passes both runs at both lane counts and every fault fails with the bubble
+message.
+
+=====================  ==========================================================  ==========
+Fault                  Change                                                      Lanes
+=====================  ==========================================================  ==========
+``context_wait_2``     a context waits 2 cycles after it enters a block before     2 and 4
+                       its first read
+``context_wait_3``     the same, 3 cycles                                          2 and 4
+``late_ready_24``      the table-ready flag is set 24 cycles after the build's     2
+                       done flag
+=====================  ==========================================================  ==========
+
+A context that waits 2 cycles loses one slot at every boundary, and one that
+waits 3 cycles loses two. In the script's run pf01 ``workload`` failed with
+192 and 384 lookups lost at both lane counts (48 boundaries of ``workload``
+and ``channel`` at two lanes, 24 at four), and ``latency`` failed at two
+lanes. At four lanes ``latency`` holds no judged boundary and passes.
+
+A table-ready flag that is late delays every block whose start waits for its
+own table by the same amount, so it shows only where a block starts on time
+and the next table is built late. The fifth sequence of ``boundary`` is such
+a place, with the least table slack of all cases, 22 cycles on partition 7
+(the N = 1792 block), so a flag up to 22 cycles late goes unseen. The other
+boundaries of ``boundary`` have a slack of 60 cycles or more and those of
+``workload`` about 390 at two lanes and 76 at four. With the flag 24 cycles
+late both lanes of partition 7 lost a lookup there (run pf02, 2 lookups), and
+with 32 cycles the lanes of both partitions lost 27. At four lanes no case is
+that tight, and a flag up to 76 cycles late passes.
 
 Coverage and mutants
 --------------------
@@ -301,8 +386,13 @@ beat. For the same reason ``latency`` compares the beat timing of the eight
 partitions, and ``errors`` raises each partition error on every partition.
 The first catches a context of partition 2 that takes fewer symbols a read,
 a router of partition 2 that no longer offers a word ahead of its grant and,
-at the partition level, a lane clock gate that is always on, which makes
-partition 0 a cycle faster than the others. The second catches the overrun
+at the partition level, a lane clock gate that is always on. The sign-off
+command builds that mutant into every partition. Its lane's clock then also
+runs while the partition is idle, so after an idle time of odd length its
+contexts read in the other order from the other lanes'. Partition 1 starts
+its blocks after an idle time of the other parity from partition 0's, and the
+compare fails there for the gate of every lane (lane 0: beat 4 of partition 1
+came 300 cycles after its first west beat, 299 on partition 0). The second catches the overrun
 event of partition 2 stuck at 0, which the single-destination segments never
 raised. The ``timing`` case of ``latency`` was added for a context of
 partition 0 that reports a refill granted in its decode cycle one cycle late
@@ -318,50 +408,57 @@ netlist of its draw, with a copy of the bench that prints the cycle of every
 east beat, and the beats were compared with those of the unmutated design.
 None of them moves a beat. Causes marked "by reading" were found from the RTL
 and not proved. Those marked "proved" hold for every input under the
-assumptions of Formal proofs.
+assumptions of Formal proofs or Builder, header and input proofs, and
+"killed" names the check that now catches the mutant.
 
 =========  ==========================================================  ===========================================================
 Level      Survivor                                                    Effect and cause
 =========  ==========================================================  ===========================================================
-partition  ``wdec_part_input``: ``payload_pop[0]`` stuck at 0 in the   no beat moves: only a removal of three beats would differ,
-           compare for a two-beat removal (4)                          and the router frees at most two
-partition  ``wdec_table_builder``: ``hold`` stuck at 0 (20)            no beat moves: the top starts a run only when every builder
-                                                                       is idle and sends no header during it, so the hold never
-                                                                       acts
-partition  ``wdec_context``: three mutants of ``~half`` in             no beat moves: the early report of an odd chunk's last pair
-           ``pair_single`` (90, 95, 106; control)                      is lost and the report comes a cycle later, for a round
-                                                                       that the chunk no longer needs
-partition  ``wdec_context``: ``active & ~word_here`` stuck at 1 in     no beat moves; by reading, the term differs only while a
-           ``finished`` (91; control)                                  word of the block is on the router's bus after its last
-                                                                       symbol is decoded, which only payload words left at the
-                                                                       end of a block give, and such a word is dropped either way
-partition  ``wdec_header``: ``parity`` stuck at 1 in the write of      no beat moves; by reading, an even header also writes the
-           ``block_symbols`` (109; control)                            odd slot's symbol count of chunk 4. A context reads that
-                                                                       count only when it loads the odd block, and the token for
-                                                                       the next even header is given only once every context has
-                                                                       left the block before it, that is after the load
-top        ``wdec_part_input``: reset value of ``pending`` (9)         not observable: the same reset clears the payload buffer and
-                                                                       the input register, so the value only selects between
-                                                                       entries that all hold 0, and it is overwritten in the first
-                                                                       cycle after reset, before a beat can arrive
-top        ``wdec_west_in``: reset value of an entry's data (22)       not observable: an entry is read only while it holds a beat,
-                                                                       and the beat's transfer writes the entry
+partition  ``wdec_part_input``: ``payload_pop[0]`` stuck at 0 in the   no beat moves; by reading, only a removal of three beats
+           compare for a two-beat removal (4)                          would differ, and the router frees at most two. Not proved
+                                                                       at C = 8 (Formal proofs)
+partition  ``wdec_table_builder``: ``hold`` stuck at 0 (20)            proved equivalent (``hold20``): a run starts only after the
+                                                                       builder has been idle for 16 cycles, when its pipeline holds
+                                                                       what advancing would keep, and no header comes during it
+partition  ``wdec_context``: three mutants of ``~half`` in             no beat moves; by reading, all three drop only the single
+           ``pair_single`` (90, 95, 106; control)                      last symbol of an odd chunk from ``closing``. That pair is
+                                                                       in the block's last round, so the context has already
+                                                                       reported for that round or been granted it as the last,
+                                                                       and neither version reports early. Not proved; bounded
+                                                                       checks found no difference (Formal proofs)
+partition  ``wdec_context``: ``active & ~word_here`` stuck at 1 in     not equivalent (``reach91``): a context with a word of its
+           ``finished`` (91; control)                                  block on the router's bus after its last symbol leaves the
+                                                                       block a cycle early and issues its first read of the next
+                                                                       block two cycles early. Only offsets that give a chunk a
+                                                                       word beyond its code bits lead there, and no case checks
+                                                                       the beat timing of the block after such a block
+partition  ``wdec_header``: ``parity`` stuck at 1 in the write of      proved equivalent (``parity109``): the context of chunk 4
+           ``block_symbols`` (109; control)                            loads a waiting odd block two cycles after its header is
+                                                                       written, and the next even header, which overwrites that
+                                                                       count, needs at least three
+top        ``wdec_part_input``: reset value of ``pending`` (9)         proved equivalent (``pending9``): the value differs only in
+                                                                       the cycle after a reset edge, when the buffer is empty
+top        ``wdec_west_in``: reset value of an entry's data (22)       proved equivalent (``entry22``): the dispatcher reads
+                                                                       ``beat_data`` only while a beat is held, and the beat's
+                                                                       transfer writes the entry
 top        ``wdec_context``: bit 4 of ``held_taken`` stuck at 0 (29)   proved equivalent: it feeds only the report branch at
                                                                        ``wdec_context.v`` line 473, which no input reaches
-top        ``wdec_table_builder``: reset of ``step2`` in partition 1   no beat moves; by reading, ``step2`` takes ``step1``, which
-           removed (92; control)                                       the reset clears, and the partition's reset lasts more than
-                                                                       two cycles with the builder's hold (``bist_en``) at 0
+top        ``wdec_table_builder``: reset of ``step2`` in partition 1   proved equivalent (``step92``) while a reset ends with two
+           removed (92; control)                                       cycles or more of the builder's hold (``bist_en``) at 0;
+                                                                       ``busy`` differs only in reset, where the partition ignores
+                                                                       it
 top        ``wdec_context``: ``~grant_last`` stuck at 1 in             proved equivalent. After the last grant of its block the
            ``ready_next`` (101; control)                               context keeps ``ready``, and so its report, until it leaves
                                                                        the block. The router then drops the rest of the block or
                                                                        stands one or two blocks on. It reads the report only of a
                                                                        context in its own block, and it cannot come round to the
                                                                        block again while the context holds the block's slot
-top        ``wdec_table_builder``: a stage's valid held at 1 while     no beat moves; by reading, it acts only while BIST holds
-           the builder holds (103; control)                            the builder, which is then idle. When the run ends, one
-                                                                       stale entry passes the last stages: the last build's entry
-                                                                       is written again at address 255, and its done flag sets the
-                                                                       built flag of a slot that the next header clears
+top        ``wdec_table_builder``: a stage's valid held at 1 while     killed by the table-write check of ``bist`` and every
+           the builder holds (103; control)                            ``bist_fault`` run. After each BIST run one stale entry
+                                                                       leaves the last stages as a write at address 0 with no done
+                                                                       flag and no header to build for (partition 5). No beat
+                                                                       moves, since that table is rebuilt before a block reads it
+                                                                       (``valid103``)
 =========  ==========================================================  ===========================================================
 
 One branch is not reached by any run: the report branch of
@@ -516,10 +613,12 @@ words into a beat and at least two chunks take their last word in the last
 round. A chunk takes a word in its last round only when its last two pairs
 hold more than 16 bits, which codes of about 2 bits a weight almost never
 give. The two-lane case ``straddle`` of ``model/gen_cases.py`` has 24 such
-blocks, three on each partition, each followed by a block of N = 256. In a run
-of the two-lane bench on a scratch copy of the RTL that prints both arms, the
-case passed every check and each of the 24 blocks took both arms, except one
-on partition 3 whose next beat had not yet arrived.
+blocks, three on each partition, each followed by a block of N = 256, and
+runs in ``short`` at two lanes. In a run of the two-lane bench on a scratch
+copy of the RTL that prints both arms, the case passed every check and each
+of the 24 blocks took the two-beat removal. With the case in the bench both
+arms are covered at two lanes (runs bl08 and bl09), and the only line and
+branch left uncovered at either level is the report branch at line 473.
 
 Mutant 91 of the release's partition
 ''''''''''''''''''''''''''''''''''''
@@ -600,6 +699,151 @@ last grant of a block to free two beats in the cycle in which a round 0
 granted ahead with a whole beat is released. A proof needs the word counts of
 all eight chunks, which the context model leaves free.
 
+Builder, header and input proofs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivors of ``wdec_table_builder``, ``wdec_header``, ``wdec_part_input`` and
+``wdec_west_in`` from the draws of both products are settled by proofs in
+``formal/``, which SymbiYosys runs through the target
+``check-formal-builder`` of ``formal/builder.mk``. The target writes each
+mutant into ``build/formal_builder/`` as a renamed copy with the one change of
+the draw, and stops unless exactly one line changes. The builder and the two
+input units do not depend on ``LANES``, so one proof answers the mutant of
+both draws. The header is proved at C = 8 and C = 4, each at the chunk of its
+draw.
+
+=============  ==========================================  ==================================================
+Task           Mutants                                     Change in the copy
+=============  ==========================================  ==================================================
+``hold20``     partition 20 (four lanes), 18 (two lanes)   ``advance`` no longer takes ``hold``
+``stage108``   top 108 (two lanes)                         ``stage_cumulative`` of stage 0 also loads while
+                                                           the builder holds
+``step92``     top 92 (four lanes), 91 (two lanes)         ``step2`` is not reset and takes ``step1`` in
+                                                           reset
+``valid103``   top 103 (four lanes), 98 (two lanes)        ``stage_valid[2]`` is set while the builder holds
+``parity109``  partition 109 (four lanes, chunk 4)         an even header also writes the odd slot's symbol
+``parity102``  partition 102 (two lanes, chunk 0)          count of the chunk
+``pending9``   top 9 (four lanes), 8 of the two-lane draw  ``pending`` resets to 2
+``entry22``    top 22 (four lanes), 21 of the two-lane     the reset of entry 1's data writes entry 0
+               draw
+=============  ==========================================  ==================================================
+
+The builder model holds two builders on the same inputs. Every register
+starts with any value, and the outputs are compared from the first reset edge
+on. The header model holds two header units on the same inputs, and the block
+counter and load rule of the context of the mutant's chunk, which reads them.
+That context is clocked while a block is held, in reset or in test mode, as
+its lane clock gate allows. It may finish its block in any cycle. The header
+data, the builder's busy and done, and the counters of the router, the packer
+and the other contexts are free. The input models hold each unit and its
+mutant alone, with any start state. Each assumption is listed below with its
+reason.
+
+=====================================================  ===================================================
+Assumption                                             Reason
+=====================================================  ===================================================
+``hold`` rises only after 16 cycles in a row out of    :doc:`spec` (BIST sequencer): ``bist_en`` rises after
+reset with the builder not busy and no start           ``stat_idle`` for 16 cycles, and ``stat_idle``
+                                                       includes the builder's busy flag
+no start while ``hold`` is 1                           an accepted BIST start closes the west input, and a
+                                                       header needs a token
+a reset ends with two cycles or more of ``hold`` at 0  :doc:`spec` (Reset) and :doc:`interface`: the reset
+(``step92`` only)                                      lasts 8 cycles, and ``bist_en`` is cleared by the
+                                                       top's reset ahead of the partition's
+the first beat of a header comes only while a token    the dispatcher sends a header only against a token
+is pending (header)                                    of its partition
+``beat_take`` only while ``beat_valid`` is 1           every take of ``wdec_dispatch`` is gated by
+(``wdec_west_in``)                                     ``beat_valid``
+=====================================================  ===================================================
+
+``hold20`` and ``stage108`` compare every output of the builder in every
+cycle. ``step92`` does the same, but compares ``busy`` only out of reset,
+because the header token and ``stat_idle`` are reset while the partition is.
+``valid103`` compares every output but ``write_valid`` and ``busy``. Where
+``write_valid`` differs, the original's is 0 and the address is 0. The header
+proofs show that the two units hold the same symbol count in the chunk's odd
+slot whenever its context loads the odd block, and that every other output is
+equal. ``wdec_part_input`` is compared at every output. The entry fields of
+``wdec_west_in`` are compared only while ``beat_valid`` is 1, since the
+dispatcher and ``wdec_config`` use ``beat_data`` only through a take, a slot
+write with ``beat_valid`` or ``request_valid``.
+
+The builder proofs close by k-induction, with lemmas proved with them. Every
+register is equal on both sides but those of the mutated step. No length is
+over 8. An idle builder holds window 0. After n quiet cycles the first stages
+of the pipeline hold the values they would load. This is stage 0 after 1 and
+2 cycles, and the write station after 9. A run therefore starts on a pipeline
+that advancing would not change. For ``step92`` only ``step2`` may differ,
+and only until the second reset edge with ``hold`` at 0. The header and
+``pending9`` proofs close by property-directed reachability, with no lemma
+given.
+
+=============  ======================================  ======  ========
+Task           Method                                  Result  Time (s)
+=============  ======================================  ======  ========
+``hold20``     k-induction, 3 steps                    pass    95
+``stage108``   k-induction, 3 steps                    pass    102
+``step92``     k-induction, 3 steps                    pass    143
+``valid103``   k-induction, 3 steps                    pass    153
+``parity109``  property-directed reachability          pass    18
+``parity102``  property-directed reachability          pass    13
+``pending9``   property-directed reachability          pass    91
+``entry22``    k-induction, 3 steps                    pass    1
+=============  ======================================  ======  ========
+
+Each proof has a weakened task that must fail, found by bounded model
+checking. Steps count clock cycles.
+
+===============  ==========================================  ==============================================
+Task             Change                                      Counterexample
+===============  ==========================================  ==============================================
+``open_hold``    the two BIST rules are dropped (mutant 20)  ``hold`` in the cycle after a start; the
+                                                             mutant's set-up goes on and ``code_error``
+                                                             differs (step 4)
+``open_stage``   the two BIST rules are dropped (mutant      ``hold`` during a build; the mutant's stage 0
+                 108)                                        cumulative moves on and a written entry
+                                                             differs (step 14)
+``short_step``   a reset of one cycle is allowed             a start, then a one-cycle reset; the mutant's
+                                                             ``step2`` survives it and ``code_error`` is
+                                                             raised for a build that never started (step 4)
+``busy_step``    ``busy`` is compared in reset too           ``busy`` differs in the second reset cycle
+                                                             after a start (step 4)
+``write103``     ``write_valid`` is compared                 after 16 quiet cycles ``hold`` is 1 for one
+                                                             cycle, and the mutant writes address 0 three
+                                                             cycles after it falls, ahead of a build that
+                                                             starts in between (step 21)
+``late109``,     the context may wait any time before it     block 1 waits in the odd slot while the context
+``late102``      loads a block whose header it has seen      delays its load; block 0 is freed, the header
+                                                             of block 2 arrives, and the context then loads
+                                                             block 1 with block 2's count (step 13)
+``state9``       ``pending`` itself is compared              ``pending`` differs after the reset edge
+                                                             (step 1)
+``idle22``       the entry fields are compared while no      a beat that looks like a BIST start closes the
+                 beat is held                                port before entry 1 is written, its take moves
+                                                             the read pointer to entry 1, and a reset keeps
+                                                             entry 1's old data on ``beat_data`` (step 4)
+===============  ==========================================  ==============================================
+
+The figures come from one run of ``check-formal-builder`` at three threads,
+which took 4 minutes 24 seconds. The weakened builder tasks took 115 to 126
+seconds, most of it spent reading two builders, and the other weakened tasks
+took 1 to 5 seconds. A proof that ends undecided or runs out of time (1,800
+seconds a task) fails the target.
+
+The header model takes the context's load rule from ``wdec_context`` by
+reading. A context that waits for a block loads it in the cycle after
+``header_here`` sees its header, two cycles after the header is written. The
+next even header needs its token, its first beat and its second beat, so it
+comes at least three cycles after the odd one. Mutants 103 and 98 are not
+equivalent at the builder's ports. The extra write carries the write
+station's data and parity, which in an idle builder are the last build's
+entry for window 0, computed from code registers that no start has changed.
+The macro of that parity then holds that entry in place of the value left by
+the March C- run. That table is rebuilt before a block reads it, because
+only its own build sets the table-ready flag. The assumptions are not proved
+on the sequencer, the dispatcher or the context, and the sign-off command
+counts only the mutants that its own proofs settle.
+
 Results
 -------
 
@@ -667,10 +911,9 @@ beat b of ``timing``, cycles after the first     12 + b                  12 + 2b
 payload beat
 ===============================================  ======================  ==============================
 
-The decode latency that ``table_ready_cycles`` subtracts is 7 cycles at both
-lane counts. At two lanes the table block's first beat needs two pairs from
-every context, so any extra read of its first decode counts in the figure,
-which is then an upper bound.
+The decode latency that ``table_ready_cycles`` subtracts is 10 cycles at two
+lanes, the latency of the ``table`` case that :doc:`spec` (Block timing)
+derives, so the figure is exact at both lane counts.
 
 Cases of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -685,15 +928,22 @@ Case                                                      Run                 Ch
 ``latency``: blocks 1 to 3 open every chunk with four     ``latency``         ``west_east_cycles`` at most 17 (D1), east beats at the
 codes that share no read (8, 8, 8, 8 and 5, 4, 5, 4 and                       same cycles on every partition
 8, 1, 8, 1 bits), each with its table resident
-``boundary``: a short block, then a block whose header    ``latency``         ``boundary_cycles`` at most 300, and no decode bubble
-came before the first one's first beat and whose chunks                       after a block of N = 2048 (D1)
+``boundary``: a short block, then a block whose header    ``latency``         ``boundary_cycles`` at most 300 (D1)
+came before the first one's first beat and whose chunks
 open with codes that share no read; destinations 0 and 7
+``boundary``: a block of N = 2048, then a Laplacian       ``latency``         no lookup lost at the boundaries after the long blocks
+block of N = 256, or a block whose chunks open with                           (Decode bubbles)
+codes of 5, 4, 5 and 4 bits; a block of N = 2048, a
+block of N = 1792 and a block whose table is built
+behind the first one, ready shortly before the boundary
 ``agree``: every chunk spends 2, 2, 16 and 16 bits in     ``short``           east beats of the round dealing and refill (D2); the
 four rounds, so it holds 28 bits before a beat of two                         generator stops unless one refill a beat would run a
 16-bit pairs; N = 777 and a channel-structured block                          chunk dry
 ``channel``: weights repeating every 8, 16 or 32          ``workload``        ``weights_per_lane_cycle_channel`` at least 2.5 (D2), no
-weights, half of each period mostly zero, at about 2                          decode bubble
+weights, half of each period mostly zero, at about 2                          lookup lost at a block boundary
 bits a weight
+``straddle``: blocks whose last round takes words from    ``short``           east beats; the two-beat removal of ``wdec_part_input``
+two payload beats, each followed by a block of N = 256                        (E2)
 ``timing`` at C = 4                                       ``latency``         every east beat at 12 + 2b cycles (:doc:`spec`, Block
                                                                               timing)
 ``latency`` block 5: the first beat waits on chunk 3      ``latency``         east beats at the same cycles on every partition; a
@@ -718,8 +968,10 @@ Runs
 ~~~~
 
 The runs below were made with ``signoff run ... --only bench`` (and
-``coverage`` where given) at four threads, on the release RTL or on the
-derivative RTL as first delivered.
+``coverage`` where given) at four threads. Runs bl01 to bl05 used the release
+RTL or the derivative RTL as first delivered, and bl06 to bl09 the current RTL
+with the bench that judges bubbles and table writes at the macro pins. Runs
+pf01 and pf02 are those of ``tests/faults/bench_faults.py`` (Decode bubbles).
 
 =======  ==============================  ================================================================
 Run      Level and checks                Result
@@ -734,6 +986,19 @@ bl04     ``wdec_partition_l2``, bench    pass, 15 of 15; lines 98.92% and branch
          and coverage
 bl05     ``auklet_wdec``, bench, on the  pass, 15 of 15, with the figures of bl01
          derivative RTL
+bl06     ``wdec_partition``, bench and   pass, 15 of 15; lines 99.31% and branches 99.69%; no lookup lost
+         coverage                        and the table writes hold
+bl07     ``auklet_wdec``, bench and      pass, 15 of 15; lines 99.56% and branches 99.80%; as bl06
+         coverage
+bl08     ``wdec_partition_l2``, bench    pass, 15 of 15; lines 99.32% and branches 99.69%; as bl06
+         and coverage
+bl09     ``auklet_wdec_l2``, bench and   pass, 15 of 15; lines 99.56% and branches 99.80%; as bl06
+         coverage
+pf01     context waits, ``workload``     each fault fails with the bubble message, the clean RTL passes
+         and ``latency`` at both lane
+         counts
+pf02     late table-ready flag,          fails ``latency`` with 2 lookups lost
+         two lanes
 =======  ==============================  ================================================================
 
 In bl02 the third sequence of ``boundary`` ended a block of N = 2048 with a
@@ -744,13 +1009,14 @@ block whose chunks open with 5, 4, 5 and 4 bits. The bench stopped at::
 
 The next table was ready before the long block ended, since a short block
 followed by the same kind of block turns in 282 cycles and the long block
-spans more than 300. The gap is the next block's own first beat, four reads in the
-second context of each lane, which no queue ahead can hide. The bubble check
-judges table builds against the end of a block, so the third sequence now
-ends with a Laplacian block of N = 256, and the four-read start is measured
-by ``west_east_cycles`` and ``boundary_cycles``. A boundary gap of 8 cycles
-after a long block remains possible at two lanes when the next block opens
-with codes that share no read.
+spans more than 300. The gap is the next block's own first beat, four reads in
+the second context of each lane, which no queue ahead can hide. The sequence
+was then changed to end with a Laplacian block, which hid the case. It is now
+back in ``boundary`` as the fourth sequence, beside the Laplacian one, and the
+bubble is judged at the macro pins (Decode bubbles). In bl08 and bl09 both
+lanes lost no lookup at its boundaries, the table was written 93 and 88
+cycles before its first read on partitions 0 and 7, and the beat gap of 8
+cycles stands in ``boundary_gap_excess`` as 2.
 
 Results
 ~~~~~~~
@@ -767,6 +1033,14 @@ Figure                                ``LANES`` = 4 (bl01)    ``LANES`` = 2 (bl0
 ====================================  ======================  ======================  ============
 
 Run bl04 gave the same figures at the partition level.
+
+With the decode latency of 10 cycles at two lanes, bl08 and bl09 give
+``table_ready_cycles`` 272 at two lanes as well, where the bound of 7 cycles
+gave 275. Runs bl06 to bl09 lost no lookup at any judged boundary
+(``boundary_lost_lookups`` 0). The least ``boundary_table_slack`` is 76
+cycles at four lanes (``workload``) and 22 at two (``boundary``), and
+``boundary_gap_excess`` is 0 at four lanes and 2 at two. The other figures are
+those of the table above.
 
 At two lanes every resident block of ``latency`` on every partition gave its
 first east beat 17 cycles after its first payload beat, for all three
@@ -795,8 +1069,11 @@ At the partition level the command builds its drawn mutant into the
 partition module, so all eight partitions of the bench carry it, and a
 compare of partitions sees the mutant against itself. A mutant that changes
 every partition alike is caught there only by a check of the beats
-themselves. The release's description of its lane clock gate mutant as
-caught by that compare was not checked again.
+themselves. The release's lane clock gate mutant was checked again in that
+form: built into every partition, the gate of each lane still fails the
+compare of ``latency``, at four lanes on partition 1 and at two lanes on
+partition 2, because those partitions start their blocks after an idle time of
+the other parity (Coverage and mutants).
 
 =========  ============================================================  ===========================================================
 Level      Survivor                                                      Effect and cause
@@ -814,28 +1091,26 @@ partition  ``wdec_clock_gate``: ``SE`` of the lane 1 clock gate stuck    killed 
                                                                          1 of partition 2 (296 cycles after its first west beat, 295
                                                                          on partition 0), and the sign-off run ``so_part_l2`` counts
                                                                          it caught
-partition  ``wdec_table_builder``: ``hold`` stuck at 0 in ``advance``    no beat moves; by reading, as mutant 20 of the release. A
-           (18)                                                          BIST run starts only after every partition has been idle,
-                                                                         its builder included, for 16 cycles, and no header comes
-                                                                         during it, so the hold never acts
-partition  ``wdec_context``: bit 15 of ``symbols_left`` stuck at 0 in    not observable: a chunk holds at most 2 x 8,191 + 2 =
-           ``issue``, chunk 1 (24)                                       16,384 symbols at C = 4, since N is below 65,536, so bit 15
-                                                                         is never set
+partition  ``wdec_table_builder``: ``hold`` stuck at 0 in ``advance``    proved equivalent (``hold20``), as mutant 20 of the release.
+           (18)                                                          The table-write check does not catch it, since the builder
+                                                                         is idle for the whole BIST run and its writes do not change
+partition  ``wdec_context``: bit 15 of ``symbols_left`` stuck at 0 in    proved equivalent (``symbols_l2``): bit 15 is never set. P =
+           ``issue``, chunk 1 (24)                                       (N + 1) div 2 of a 16-bit N is at most 32,768, so a chunk
+                                                                         holds at most 2 x 8,191 + 2 = 16,384 symbols at C = 4, and
+                                                                         a decode never takes more symbols than are left
 partition  ``wdec_context``: ``~half`` stuck at 0 in ``pair_single``,    no beat moves in the twelve runs; by reading, as mutants
-           chunk 0 (90; control)                                         90, 95 and 106 of the release. The early report of the
-                                                                         single last pair of an odd chunk 0 is lost and the context
-                                                                         reports a cycle later through the pair count
-partition  ``wdec_header``: ``parity`` stuck at 1 in the write of        no beat moves; by reading, as mutant 109 of the release. An
-           ``block_symbols`` (102; control)                              even header also writes the odd slot's symbol count of
-                                                                         chunk 0. A context reads that count only when it loads the
-                                                                         odd block, and the token for the next even header is given
-                                                                         only after every context has left the block before it, that
-                                                                         is after the load
-top        ``wdec_context``: bit 4 of ``held_taken`` stuck at 0 in       no beat moves; by reading, as mutant 29 of the release. It
-           partition 4, chunk 1 (24)                                     feeds only the report branch at ``wdec_context.v`` line
-                                                                         473, which no run of either level reaches. The proof of
-                                                                         Formal proofs holds for four lanes and was not repeated at
-                                                                         two
+           chunk 0 (90; control)                                         90, 95 and 106 of the release. The single last pair of an
+                                                                         odd chunk is its pair in the block's last round, so when its
+                                                                         symbol is decoded the context has already reported for that
+                                                                         round or been granted it as the last, and neither version
+                                                                         reports early. Not proved; bounded checks found no
+                                                                         difference (Formal proofs)
+partition  ``wdec_header``: ``parity`` stuck at 1 in the write of        proved equivalent (``parity102``), as mutant 109 of the
+           ``block_symbols`` (102; control)                              release, at chunk 0
+top        ``wdec_context``: bit 4 of ``held_taken`` stuck at 0 in       proved equivalent (``miter24_l2``), as mutant 29 of the
+           partition 4, chunk 1 (24)                                     release. It feeds only the report branch at
+                                                                         ``wdec_context.v`` line 473, which no input reaches at
+                                                                         either lane count
 top        ``wdec_context``: the constant 3 read as 1 in ``exact`` in    killed by ``short``, ``reset`` and ``stalls``. The fourth
            partition 6, chunk 0 (28)                                     symbol of a read is never flagged as the chunk's last, so a
                                                                          read of four can end an odd chunk with a half pair held and
@@ -847,16 +1122,11 @@ top        ``wdec_context``: the constant 3 read as 1 in ``exact`` in    killed 
                                                                          6 as well, and the mutant, placed in partition 6 alone,
                                                                          stops there (watchdog at west item 317). The sign-off's own
                                                                          count at the top was not finished
-top        ``wdec_table_builder``: reset of ``step2`` in partition 1     no beat moves; by reading, as mutant 92 of the release.
-           removed (91; control)                                         ``step2`` takes ``step1``, which the reset clears, and the
-                                                                         partition's reset lasts more than two cycles with the
-                                                                         builder's hold (``bist_en``) at 0
-top        ``wdec_table_builder``: the valid of stage 3 held at 1 while  no beat moves; by reading, as mutant 103 of the release. It
-           the builder holds, partition 5 (98; control)                  acts only while BIST holds the builder, which is then idle.
-                                                                         When the run ends one stale entry leaves the last stage.
-                                                                         The idle pipeline holds window 0, so the last build's entry
-                                                                         for address 0 is written again, and no done flag is raised.
-                                                                         The next header rebuilds that table before a block reads it
+top        ``wdec_table_builder``: reset of ``step2`` in partition 1     proved equivalent (``step92``), as mutant 92 of the release
+           removed (91; control)
+top        ``wdec_table_builder``: the valid of stage 3 held at 1 while  killed by the table-write check, as mutant 103 of the
+           the builder holds, partition 5 (98; control)                  release: after each BIST run the stale entry leaves as a
+                                                                         write at address 0 with no header to build for
 top        ``wdec_context``: ``load`` inverted in the write of           killed by ``short``, which hangs on it (watchdog at west
            ``next_last`` in partition 5, chunk 1 (100; control)          item 341 in ``short``, ``stalls`` and ``reset``). The mutant
                                                                          loads ``next_last`` only in load cycles, so the last flag
@@ -866,8 +1136,9 @@ top        ``wdec_context``: ``load`` inverted in the write of           killed 
                                                                          and never reports to the router again. Destination 5 of
                                                                          ``short`` now ends with blocks of N = 64, 4, 33, 7, 2, 64,
                                                                          4 and 64, found by a search over such sequences
-top        ``wdec_table_builder``: the hold of ``stage_cumulative``      no beat moves; by reading, as mutant 18 of the partition.
-           never taken in partition 6 (108; control)                     The builder is idle for the whole BIST run, so its stage
-                                                                         registers keep their values whether or not they are held
+top        ``wdec_table_builder``: the hold of ``stage_cumulative``      proved equivalent (``stage108``). The draw names the
+           never taken in partition 6 (108; control)                     builder's ``hold``, which acts on stage 0 alone. The builder
+                                                                         is idle for the whole BIST run, so its stage 0 registers
+                                                                         keep their values either way
 =========  ============================================================  ===========================================================
 

@@ -972,6 +972,11 @@ def case_boundary():
              opening_block(rng, lengths, (8, 1), 24 + dest)],
             [make_block(rng, laplacian_symbols(rng, 2048), 32 + dest),
              make_block(rng, laplacian_symbols(rng, 256), 40 + dest)],
+            [make_block(rng, laplacian_symbols(rng, 2048), 48 + dest),
+             opening_block(rng, lengths, (5, 4), 56 + dest)],
+            [make_block(rng, laplacian_symbols(rng, 2048), 64 + dest),
+             make_block(rng, laplacian_symbols(rng, 1792), 72 + dest),
+             make_block(rng, laplacian_symbols(rng, 256), 80 + dest)],
         ]
         good[dest] = []
         for blocks in sequences:
@@ -980,18 +985,25 @@ def case_boundary():
             good[dest] += blocks
     write_case("boundary", items, f"""
 Block boundaries where the next block waits for its table, on destinations 0
-and 7, each alone and in three sequences of two blocks. The second header of
-a sequence is sent right behind the first, so its table is built after the
-first one, while the first block decodes.
+and 7, each alone and in five sequences. The headers of a sequence are sent
+right behind each other, so each table is built as soon as the builder and
+its table are free, while the blocks ahead of it decode.
 
 In the first two sequences the first block is short (N = 64), so the second
 block's first east beat is set by its table build and first decode. The
 second block opens with codes that share no table read (5, 4, 5, 4 or 8, 1,
 8, 1 bits in every chunk), the slowest first beat at C = {wm.CHUNKS}. Its
 distance from the first block's first east beat must be at most 300 cycles,
-the block length from which the workload's bubble check applies. In the third
-sequence the first block (N = 2048) spans more than 300 cycles and must end
-without a decode bubble before a Laplacian block of N = 256.
+the block length from which the bubble check applies. In the third and fourth
+sequences a block of N = 2048 spans more than 300 cycles. It is followed by a
+Laplacian block of N = 256 in the third, and in the fourth by a block that
+opens with codes of 5, 4, 5 and 4 bits, whose first beat leaves a beat gap of
+8 cycles after the long block. In the fifth sequence a block of N = 2048 is
+followed by a block of N = 1792, just over 300 cycles, whose table is built
+while the first one decodes, and by a third block. The third table can only
+be built once the first block is freed, so it is ready shortly before the
+end of the second block, whose start its own table does not delay. No lane
+may lose a lookup at the boundaries after the long blocks.
 """, good)
 
 
@@ -1068,6 +1080,70 @@ target is 2.5 weights a lane a cycle.
 """, good, info)
 
 
+def round_words(block):
+    # words of each round by the refill rule, which the router takes in chunk order
+    words = chunk_contents(block.symbols, block.lengths)
+    bits = chunk_pair_bits(block.lengths, words, block.weights)
+    pairs = wm.chunk_pairs(block.weights)
+    taken = [0] * wm.CHUNKS
+    held = [0] * wm.CHUNKS
+    done = [0] * wm.CHUNKS
+    result = []
+    for r in range(wm.round_count(block.weights)):
+        count = 0
+        for c in range(wm.CHUNKS):
+            if held[c] < 16 and taken[c] < len(words[c]):
+                taken[c] += 1
+                held[c] += 32
+                count += 1
+        result.append(count)
+        for c in range(wm.CHUNKS):
+            if done[c] < len(pairs[c]) and pairs[c][done[c]] // wm.CHUNKS == r:
+                held[c] -= bits[c][done[c]]
+                done[c] += 1
+    return result
+
+
+def straddle_block(rng, channel):
+    # a block whose last round takes words from two beats, so its last grant frees both
+    lengths = latency_lengths()
+    short = [s for s in range(16) if 0 < lengths[s] <= 3]
+    eight = [s for s in range(16) if lengths[s] == 8]
+    while True:
+        share = rng.choice([0.3, 0.5, 0.8])
+        symbols = [rng.choice(eight) if rng.random() < share else rng.choice(short)
+                   for _ in range(rng.randint(24, 160))]
+        block = make_block(rng, symbols, channel, lengths)
+        words = round_words(block)
+        if sum(words[:-1]) % 8 + words[-1] > 8:
+            return block, words
+
+
+def case_straddle():
+    rng = random.Random(1017)
+    good = {}
+    info = [""]
+    for dest in range(8):
+        blocks = []
+        for index in range(3):
+            block, words = straddle_block(rng, 8 * index + dest)
+            info.append(f"destination {dest} block {2 * index}: N = {block.weights}, L = {block.words}, "
+                        f"words a round {' '.join(str(n) for n in words)}")
+            blocks.append(block)
+            blocks.append(make_block(rng, laplacian_symbols(rng, 256), 8 * index + 64 + dest))
+        good[dest] = blocks
+    streams = {dest: wm.destination_packets(blocks) for dest, blocks in good.items()}
+    items = wm.interleave(streams)
+    items.append(wm.barrier())
+    write_case("straddle", items, f"""
+Blocks whose last round takes words from two payload beats at C = {wm.CHUNKS}. The
+rounds before the last one end 5 to 7 words into a beat, and the last round
+takes enough words to cross into the next beat, so the router frees two beats
+with the last grant. Every such block is followed by a Laplacian block of N =
+256, whose first beat then waits in the buffer behind them.
+""", good, info)
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1084,6 +1160,7 @@ CASES = {
 
 JOINED_ROUNDS = {
     "boundary": case_boundary,
+    "straddle": case_straddle,
     "agree": case_agree,
     "channel": case_channel,
 }

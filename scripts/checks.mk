@@ -17,7 +17,11 @@ check-macro-slack:
 check-faults-%:
 	bash tests/faults/floorplan_faults.sh $*
 
-.PHONY: check-floorplan check-vt-share check-macro-slack
+# faults that hold the table swap back must fail the bench's bubble check, and the clean RTL must pass
+check-bench-faults:
+	python3 tests/faults/bench_faults.py
+
+.PHONY: check-floorplan check-vt-share check-macro-slack check-bench-faults
 
 # the bump array that sign-off feeds the top's grid from, written from the routed top
 bumps: $(TOP)/final.def $(PART)/final.lef

@@ -53,6 +53,9 @@ ci.formal = $(MAKE) --no-print-directory check-formal
 # proofs of the builder's, header's and input units' surviving mutants
 ci.formal-builder = $(MAKE) --no-print-directory check-formal-builder
 
+# the bench's bubble check against a context and a table-ready flag held back
+ci.bench-faults = $(MAKE) --no-print-directory check-bench-faults
+
 # hand-off constraints against the project's, on the hand-off views
 ci.handoff = python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --out $(CI)/handoff --jobs $(THREADS)
 ci-handoff: ci-partition-final ci-top-final .WAIT handoff
@@ -86,7 +89,7 @@ ci-derivative: ci-top-route-early ci-partition-route-early ci-top-function ci-pa
 # Each check logs to its own file and prints one line, with the log's tail when it fails.
 CI_FLOW := partition-place partition-final top-place top-final equivalence partition-route top-route
 CI_CHECKS := partition-function top-function partition-early top-early partition-layout top-layout floorplan \
-	handoff formal formal-builder lanes partition-route-early top-route-early
+	handoff formal formal-builder bench-faults lanes partition-route-early top-route-early
 
 $(CI_FLOW:%=ci-%): ci-%:
 	@echo "pass $(CI_LABEL)$* (done $$(date +%T))"
@@ -102,6 +105,6 @@ $(CI_CHECKS:%=ci-%): ci-%:
 
 # the longest chain first, so that make gives its stages the free job slots
 ci: ci-partition-layout ci-top-layout ci-top-early ci-equivalence ci-floorplan ci-handoff ci-top-function \
-	ci-partition-function-early ci-formal ci-formal-builder
+	ci-partition-function-early ci-formal ci-formal-builder ci-bench-faults
 
 .PHONY: ci ci-l2 ci-derivative ci-partition-function-early $(CI_FLOW:%=ci-%) $(CI_CHECKS:%=ci-%)

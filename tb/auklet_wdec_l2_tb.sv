@@ -1,3 +1,5 @@
+`include "tb/auklet_wdec_pins.svh"
+
 module auklet_wdec_l2_tb;
 
   localparam int LANES = 2;

@@ -1,3 +1,5 @@
+`include "tb/auklet_wdec_pins.svh"
+
 module auklet_wdec_tb;
 
   localparam int LANES = 4;

@@ -14,9 +14,10 @@
   localparam int READY_AFTER_RESET = 8;
 
   // header latency: the trunk path of the specification (header, first beat to
-  // first header beat); decode latency: table-ready flag to first east beat
+  // first header beat); decode latency: table-ready flag to first east beat of the table
+  // case, whose first beat waits on three chunks of four reads at two lanes
   localparam int HEADER_LATENCY = 5;
-  localparam int DECODE_LATENCY = 7;
+  localparam int DECODE_LATENCY = LANES == 4 ? 7 : 10;
 
   // block timing of the specification: beat b of a block of 2-bit codes passes
   // TIMING_FIRST_BEAT + b x TIMING_BEAT_CYCLES cycles after its first payload beat, one
@@ -35,6 +36,11 @@
   localparam int STALL_LIMIT = 8000;
   localparam int BUBBLE_BLOCK_CYCLES = 300;
   localparam real RATE_GOAL = 2.5;
+
+  // a block's round 0 words reach its contexts 7 cycles after its first payload beat passes
+  // the west port at the earliest (Block timing)
+  localparam int WORDS_AT_LANE = 7;
+  localparam int STREAMS = PARTS * LANES * 2;
 
   localparam int READY_FULL = 0;
   localparam int READY_RANDOM = 1;
@@ -134,6 +140,20 @@
   logic [127:0] east_held_data [PARTS];
   bit status_held;
   logic [63:0] status_held_data;
+
+  // table macro pins: builds by partition, and the first and last read of each block by each
+  // context. a context issues in every second cycle, so the cycle's parity tells the two apart
+  int build_count [PARTS];
+  int build_next [PARTS];
+  int build_table [PARTS];
+  int build_done [PARTS*MAX_BLOCKS];
+  int table_block [PARTS][2];
+  int first_read [STREAMS*MAX_BLOCKS];
+  int last_read [STREAMS*MAX_BLOCKS];
+  bit bist_window;
+  int lost_total;
+  int boundaries_judged;
+  int table_slack;
 
   // configuration packets
   int config_count;
@@ -288,6 +308,18 @@
       east_block[p] = 0;
       east_held_data[p] = '0;
     end
+    for (int p = 0; p < PARTS; p++) begin
+      build_count[p] = 0;
+      build_next[p] = -1;
+      build_table[p] = 0;
+      table_block[p][0] = -1;
+      table_block[p][1] = -1;
+    end
+    for (int i = 0; i < STREAMS * MAX_BLOCKS; i++) begin
+      first_read[i] = -1;
+      last_read[i] = -1;
+    end
+    bist_window = 1'b0;
     east_held = '0;
     status_held = 1'b0;
     status_held_data = '0;
@@ -374,6 +406,7 @@
       config_header_cycle[config_count] = last_header_cycle;
       if (data[247:240] == 8'h02 && 2 * config_count < status_total && status_mem[2 * config_count][63:56] == 8'h02) begin
         bist_pending = 1'b1;
+        bist_window = 1'b1;
         bist_config = config_count;
       end
       config_count = config_count + 1;
@@ -445,6 +478,98 @@
     end
   endtask
 
+  // every macro of the partitions that the bench expects must report its pins
+  task automatic check_pins_present();
+    for (int p = 0; p < PARTS; p++)
+      for (int l = 0; l < 4; l++)
+        for (int t = 0; t < 2; t++)
+          if (auklet_wdec_pins::present[8 * p + 2 * l + t] != (l < LANES))
+            fail($sformatf("macro %0d.%0d.%s %s its pins to the bench", p, l, t ? "b" : "a",
+                           l < LANES ? "does not report" : "reports, beyond the lane count,"));
+  endtask
+
+  // macro pins of one cycle. outside BIST a macro is written only by a build: 256 entries in
+  // order, one a cycle, at the same address of the same table in every lane of the partition,
+  // into the table of the parity of a block whose header has come
+  task automatic table_pins(int at);
+    int written;
+    int table_seen;
+    int address;
+    bit apart;
+    int block;
+    int stream;
+    int m;
+
+    for (int p = 0; p < PARTS; p++) begin
+      written = 0;
+      table_seen = -1;
+      address = -1;
+      apart = 1'b0;
+      for (int l = 0; l < LANES; l++)
+        for (int t = 0; t < 2; t++) begin
+          m = 8 * p + 2 * l + t;
+          if (auklet_wdec_pins::write_cycle[m] == at) begin
+            if (table_seen < 0) begin
+              table_seen = t;
+              address = auklet_wdec_pins::write_address[m];
+            end else if (t != table_seen || auklet_wdec_pins::write_address[m] != address) begin
+              apart = 1'b1;
+            end
+            written = written + 1;
+          end
+          if (auklet_wdec_pins::read_cycle[m] == at && !bist_window) begin
+            block = table_block[p][t];
+            if (block < 0)
+              fail($sformatf("partition %0d lane %0d reads table %s in cycle %0d before any build has written it",
+                             p, l, t ? "b" : "a", at));
+            stream = ((p * LANES + l) * 2 + at % 2) * MAX_BLOCKS + block;
+            if (first_read[stream] < 0)
+              first_read[stream] = at;
+            last_read[stream] = at;
+          end
+        end
+
+      // from an accepted BIST start to its answer only a build's writes are judged. the run
+      // itself writes every macro at once, after the last build has ended
+      if (bist_window && build_next[p] < 0 &&
+          (written != LANES || apart || address != 0 || build_count[p] >= block_count[p] + header_second[p]))
+        continue;
+      if (written == 0) begin
+        if (build_next[p] >= 0)
+          fail($sformatf("partition %0d: the build of block %0d stops before address %0d in cycle %0d",
+                         p, build_count[p] - 1, build_next[p], at));
+        continue;
+      end
+      if (apart || written != LANES)
+        fail($sformatf("partition %0d: table write in cycle %0d is not one address of one table in all %0d lanes",
+                       p, at, LANES));
+      if (build_next[p] < 0) begin
+        block = build_count[p];
+        if (address != 0)
+          fail($sformatf("partition %0d: table %s written at address %0d in cycle %0d outside a build",
+                         p, table_seen ? "b" : "a", address, at));
+        if (block >= block_count[p] + header_second[p])
+          fail($sformatf("partition %0d: a build starts in cycle %0d with no header left to build for", p, at));
+        if (table_seen != block % 2)
+          fail($sformatf("partition %0d: the build of block %0d writes table %s", p, block, table_seen ? "b" : "a"));
+        build_count[p] = block + 1;
+        build_table[p] = table_seen;
+        build_next[p] = 1;
+      end else begin
+        if (table_seen != build_table[p] || address != build_next[p])
+          fail($sformatf("partition %0d: table %s written at address %0d in cycle %0d, the build of block %0d is at address %0d of table %s",
+                         p, table_seen ? "b" : "a", address, at, build_count[p] - 1, build_next[p], build_table[p] ? "b" : "a"));
+        if (address == TABLE_ENTRIES - 1) begin
+          build_next[p] = -1;
+          table_block[p][table_seen] = build_count[p] - 1;
+          build_done[p * MAX_BLOCKS + build_count[p] - 1] = at;
+        end else begin
+          build_next[p] = address + 1;
+        end
+      end
+    end
+  endtask
+
   task automatic monitor();
     logic [127:0] part_data;
     bit moved;
@@ -496,8 +621,10 @@
 
     if (status_held && (west_st_valid !== 1'b1 || west_st_data !== status_held_data))
       fail($sformatf("status beat %0d dropped or changed before it was accepted", status_count));
-    if (bist_pending && west_st_valid === 1'b1 && status_count == 2 * bist_config)
+    if (bist_pending && west_st_valid === 1'b1 && status_count == 2 * bist_config) begin
       bist_pending = 1'b0;
+      bist_window = 1'b0;
+    end
     if (west_st_valid && west_st_ready) begin
       status_beat(west_st_data);
       moved = 1'b1;
@@ -561,6 +688,9 @@
 
     #(sample_ns);
     cycle_count = cycle_count + 1;
+    auklet_wdec_pins::bench_cycle = cycle_count;
+    if (case_active)
+      table_pins(cycle_count - 1);
     west_accepted = drive_valid && (west_in_ready === 1'b1);
     if (case_active && drive_valid && !west_accepted)
       west_waits = west_waits + 1;
@@ -674,6 +804,10 @@
     end
     if (2 * config_count != status_total)
       fail($sformatf("%0d configuration packets, status.hex holds %0d beats", config_count, status_total));
+    for (int p = 0; p < PARTS; p++)
+      if (build_count[p] != block_count[p] || build_next[p] >= 0)
+        fail($sformatf("partition %0d: %0d headers, %0d table builds started and %0s", p, block_count[p],
+                       build_count[p], build_next[p] >= 0 ? "the last one unfinished" : "all finished"));
     $display("case %s passed: %0d west items (%0d cycles held off), %0d configuration packets, east beats %0d %0d %0d %0d %0d %0d %0d %0d, cycle %0d",
              case_name, west_lines, west_waits, config_count, east_count[0], east_count[1], east_count[2], east_count[3],
              east_count[4], east_count[5], east_count[6], east_count[7], cycle_count);
@@ -683,6 +817,7 @@
     load_case(name);
     clear_tracking();
     apply_reset();
+    check_pins_present();
     drive_case(-1);
     finish_case();
   endtask
@@ -713,8 +848,8 @@
       fail($sformatf("%.3f weights per lane and cycle, under the goal of %.1f", lowest, RATE_GOAL));
   endtask
 
-  // a block of 300 cycles or more must not end in a gap longer than any inside it
-  task automatic check_bubbles();
+  // beat gaps at the end of every block of 300 cycles or more, against the largest inside it
+  task automatic report_gaps();
     int base;
     int first;
     int last;
@@ -743,15 +878,91 @@
         end
         boundary = beat_cycle[p * MAX_EAST + last + 1] - beat_cycle[p * MAX_EAST + last];
         $display("partition %0d block %0d: %0d cycles to the next block, largest gap inside %0d", p, b, boundary, inner);
-        if (boundary > inner && boundary - inner > worst)
+        if (boundary - inner > worst)
           worst = boundary - inner;
         judged = judged + 1;
       end
     end
     if (judged == 0)
       fail($sformatf("no block of %0d cycles or more followed by another block", BUBBLE_BLOCK_CYCLES));
-    if (worst > 0)
-      fail($sformatf("decode bubble at a block boundary, up to %0d cycles over the block's own largest gap", worst));
+    $display("FIGURE boundary_gap_excess %0d", worst);
+  endtask
+
+  // lookups lost at the end of every block of 300 cycles or more whose next block's payload
+  // came before its last east beat. a context that leaves block k issues its first read of
+  // block k+1 in its next slot, two cycles after its last read of block k, when the next
+  // table is active. every slot of the context that passes without a read from then on, once
+  // the next block's words can be at the lane, is a lookup lost
+  task automatic report_lost_lookups(bit required);
+    int index;
+    int span;
+    int last_beat;
+    int words_at;
+    int stream;
+    int last_old;
+    int first_new;
+    int slot;
+    int lost;
+    int lane_lost [LANES];
+    int boundary_lost;
+    int first_next;
+    int judged;
+    string lanes_text;
+
+    judged = 0;
+    for (int p = 0; p < PARTS; p++)
+      for (int b = 0; b + 1 < block_count[p]; b++) begin
+        index = p * MAX_BLOCKS + b;
+        if (block_beats[index] == 0 || block_beats[index + 1] == 0 || block_payload_cycle[index + 1] < 0)
+          continue;
+        last_beat = beat_cycle[p * MAX_EAST + block_first_beat[index] + block_beats[index] - 1];
+        span = last_beat - block_east_cycle[index];
+        if (span < BUBBLE_BLOCK_CYCLES || block_payload_cycle[index + 1] >= last_beat)
+          continue;
+        words_at = block_payload_cycle[index + 1] + WORDS_AT_LANE;
+        boundary_lost = 0;
+        first_next = -1;
+        lanes_text = "";
+        for (int l = 0; l < LANES; l++) begin
+          lane_lost[l] = 0;
+          for (int s = 0; s < 2; s++) begin
+            stream = ((p * LANES + l) * 2 + s) * MAX_BLOCKS;
+            last_old = last_read[stream + b];
+            first_new = first_read[stream + b + 1];
+            if (last_old < 0 || first_new < 0)
+              fail($sformatf("partition %0d lane %0d: no read of block %0d or %0d in the cycles of parity %0d",
+                             p, l, b, b + 1, s));
+            if (first_next < 0 || first_new < first_next)
+              first_next = first_new;
+            slot = last_old + 2;
+            if (slot < words_at)
+              slot = slot + 2 * ((words_at - slot + 1) / 2);
+            lost = first_new > slot ? (first_new - slot) / 2 : 0;
+            lane_lost[l] = lane_lost[l] + lost;
+          end
+          boundary_lost = boundary_lost + lane_lost[l];
+          lanes_text = {lanes_text, $sformatf(" %0d", lane_lost[l])};
+        end
+        $display("partition %0d block %0d to %0d: lookups lost by lanes 0 to %0d:%s; table written %0d cycles before its first read",
+                 p, b, b + 1, LANES - 1, lanes_text, first_next - build_done[index + 1]);
+        if (table_slack < 0 || first_next - build_done[index + 1] - 2 < table_slack)
+          table_slack = first_next - build_done[index + 1] - 2;
+        lost_total = lost_total + boundary_lost;
+        judged = judged + 1;
+      end
+    if (required && judged == 0)
+      fail($sformatf("no block of %0d cycles or more whose next block's payload came before its end", BUBBLE_BLOCK_CYCLES));
+    boundaries_judged = boundaries_judged + judged;
+  endtask
+
+  task automatic judge_lost_lookups();
+    if (boundaries_judged == 0)
+      return;
+    $display("FIGURE boundary_lost_lookups %0d", lost_total);
+    $display("FIGURE boundary_table_slack %0d", table_slack);
+    if (lost_total > 0)
+      fail($sformatf("decode bubble: the lanes lost %0d lookups at the %0d boundaries after blocks of %0d cycles or more",
+                     lost_total, boundaries_judged, BUBBLE_BLOCK_CYCLES));
   endtask
 
   // the next block's first beat, when its header came before the block's first beat and its
@@ -982,6 +1193,9 @@
     quiet_required = 1'b0;
     west_lines = 0;
     case_name = "none";
+    lost_total = 0;
+    boundaries_judged = 0;
+    table_slack = -1;
     clear_tracking();
 
     period_ns = 0.909;
@@ -1009,26 +1223,33 @@
       "workload": begin
         run_case("workload");
         report_throughput("weights_per_lane_cycle");
-        check_bubbles();
+        report_gaps();
+        report_lost_lookups(1'b1);
         if (JOINED_ROUNDS) begin
           run_case("channel");
           report_throughput("weights_per_lane_cycle_channel");
-          check_bubbles();
+          report_gaps();
+          report_lost_lookups(1'b1);
         end
+        judge_lost_lookups();
       end
       "latency": begin
         run_case("latency");
         report_latency();
         check_alike();
+        report_lost_lookups(1'b0);
         run_case("table");
         report_table();
         run_case("timing");
         check_timing();
+        report_lost_lookups(1'b0);
         if (JOINED_ROUNDS) begin
           run_case("boundary");
           report_boundary();
-          check_bubbles();
+          report_gaps();
+          report_lost_lookups(1'b1);
         end
+        judge_lost_lookups();
       end
       "bist": begin
         run_case("bist");
@@ -1057,8 +1278,10 @@
       "short": begin
         run_case("short");
         run_case("unbalanced");
-        if (JOINED_ROUNDS)
+        if (JOINED_ROUNDS) begin
           run_case("agree");
+          run_case("straddle");
+        end
       end
       "errors": begin
         run_case("errors");

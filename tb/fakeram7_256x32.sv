@@ -1,3 +1,5 @@
+`include "tb/auklet_wdec_pins.svh"
+
 module fakeram7_256x32 (
     output reg [31:0] rd_out,
     input      [7:0]  addr_in,
@@ -16,6 +18,7 @@ module fakeram7_256x32 (
     int    bit_index;
     int    aggressor;
     bit    faulty;
+    int    macro_index;
 
     // partition, lane and table letter from this instance's path
     function automatic int number_after(string path, string key);
@@ -40,11 +43,22 @@ module fakeram7_256x32 (
         int    letter;
 
         faulty = 1'b0;
+        macro_index = -1;
         kind = "none";
         place = "";
         word = 0;
         bit_index = 0;
         aggressor = 0;
+
+        path = $sformatf("%m");
+        part = number_after(path, "u_part");
+        lane = number_after(path, "g_lane[");
+        letter = table_of(path);
+        if (part >= 0 && lane >= 0 && letter >= 0) begin
+            macro_index = 8 * part + 2 * lane + letter;
+            auklet_wdec_pins::present[macro_index] = 1'b1;
+        end
+
         if ($value$plusargs("fault=%s", kind)) begin
             if (!$value$plusargs("fault_macro=%s", place) || !$value$plusargs("fault_word=%d", word) ||
                 !$value$plusargs("fault_bit=%d", bit_index))
@@ -57,11 +71,7 @@ module fakeram7_256x32 (
                 (kind == "couple" && aggressor == word))
                 $fatal(1, "fault position out of range");
 
-            path = $sformatf("%m");
-            part = number_after(path, "u_part");
-            lane = number_after(path, "g_lane[");
-            letter = table_of(path);
-            if (part < 0 || lane < 0 || letter < 0)
+            if (macro_index < 0)
                 $fatal(1, "macro model at %s cannot tell its partition, lane and table", path);
             own = $sformatf("%0d.%0d.%s", part, lane, letter == 1 ? "b" : "a");
             faulty = (place == "all") || (place == own);
@@ -100,6 +110,18 @@ module fakeram7_256x32 (
         end
         return value;
     endfunction
+
+    // pin activity for the bench, stamped with the bench's cycle
+    always @(posedge clk) begin
+        if (macro_index >= 0 && ce_in === 1'b1) begin
+            if (we_in === 1'b1) begin
+                auklet_wdec_pins::write_cycle[macro_index] = auklet_wdec_pins::bench_cycle;
+                auklet_wdec_pins::write_address[macro_index] = addr_in;
+            end else begin
+                auklet_wdec_pins::read_cycle[macro_index] = auklet_wdec_pins::bench_cycle;
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (ce_in) begin
