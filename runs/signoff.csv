@@ -1,5 +1,8 @@
 name,figure,value
 auklet_wdec,bench_bist_cycles,2602
+auklet_wdec,bench_boundary_gap_excess,0
+auklet_wdec,bench_boundary_lost_lookups,0
+auklet_wdec,bench_boundary_table_slack,76
 auklet_wdec,bench_cycles,2144
 auklet_wdec,bench_table_ready_cycles,272
 auklet_wdec,bench_weights_per_lane_cycle,2.599
@@ -38,6 +41,9 @@ auklet_wdec_l2,synth_cells,26216
 auklet_wdec_l2,timed_endpoints,53222
 auklet_wdec_l2,wire_length_um,302243
 wdec_partition,bench_bist_cycles,2602
+wdec_partition,bench_boundary_gap_excess,0
+wdec_partition,bench_boundary_lost_lookups,0
+wdec_partition,bench_boundary_table_slack,76
 wdec_partition,bench_cycles,2144
 wdec_partition,bench_table_ready_cycles,272
 wdec_partition,bench_weights_per_lane_cycle,2.599
