@@ -343,10 +343,13 @@ Fault                  Change                                                   
 =====================  ==========================================================  ==========
 
 A context that waits 2 cycles loses one slot at every boundary, and one that
-waits 3 cycles loses two. In the script's run pf01 ``workload`` failed with
-192 and 384 lookups lost at both lane counts (48 boundaries of ``workload``
-and ``channel`` at two lanes, 24 at four), and ``latency`` failed at two
-lanes. At four lanes ``latency`` holds no judged boundary and passes.
+waits 3 cycles loses two. In run pf03 (``make check-bench-faults`` on commit
+``138b516``, 16 minutes at four threads) the clean RTL passed both runs at
+both lane counts, and ``workload`` failed with 192 and 384 lookups lost at
+both lane counts (48 boundaries of ``workload`` and ``channel`` at two lanes,
+24 at four). ``latency`` failed at two lanes with 32 and 64 lookups lost at
+its 8 judged boundaries. At four lanes ``latency`` holds no judged boundary
+and passes.
 
 A table-ready flag that is late delays every block whose start waits for its
 own table by the same amount, so it shows only where a block starts on time
@@ -355,8 +358,9 @@ a place, with the least table slack of all cases, 22 cycles on partition 7
 (the N = 1792 block), so a flag up to 22 cycles late goes unseen. The other
 boundaries of ``boundary`` have a slack of 60 cycles or more and those of
 ``workload`` about 390 at two lanes and 76 at four. With the flag 24 cycles
-late both lanes of partition 7 lost a lookup there (run pf02, 2 lookups), and
-with 32 cycles the lanes of both partitions lost 27. At four lanes no case is
+late both lanes of partition 7 lost a lookup there (run pf03, 2 lookups, in
+``latency``), and in a scratch run with 32 cycles the lanes of both
+partitions lost 27. At four lanes no case is
 that tight, and a flag up to 76 cycles late passes.
 
 Coverage and mutants
@@ -970,8 +974,8 @@ Runs
 The runs below were made with ``signoff run ... --only bench`` (and
 ``coverage`` where given) at four threads. Runs bl01 to bl05 used the release
 RTL or the derivative RTL as first delivered, and bl06 to bl09 the current RTL
-with the bench that judges bubbles and table writes at the macro pins. Runs
-pf01 and pf02 are those of ``tests/faults/bench_faults.py`` (Decode bubbles).
+with the bench that judges bubbles and table writes at the macro pins. Run
+pf03 is ``tests/faults/bench_faults.py`` (Decode bubbles).
 
 =======  ==============================  ================================================================
 Run      Level and checks                Result
@@ -994,11 +998,9 @@ bl08     ``wdec_partition_l2``, bench    pass, 15 of 15; lines 99.32% and branch
          and coverage
 bl09     ``auklet_wdec_l2``, bench and   pass, 15 of 15; lines 99.56% and branches 99.80%; as bl06
          coverage
-pf01     context waits, ``workload``     each fault fails with the bubble message, the clean RTL passes
-         and ``latency`` at both lane
-         counts
-pf02     late table-ready flag,          fails ``latency`` with 2 lookups lost
-         two lanes
+pf03     ``make check-bench-faults``:    the clean RTL passes, and each fault fails with the bubble
+         context waits and a late        message (the late flag in ``latency`` with 2 lookups lost)
+         table-ready flag
 =======  ==============================  ================================================================
 
 In bl02 the third sequence of ``boundary`` ended a block of N = 2048 with a
