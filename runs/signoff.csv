@@ -62,8 +62,11 @@ wdec_partition,timed_endpoints,46941
 wdec_partition,wire_length_um,443586
 wdec_partition_l2,bench_bist_cycles,2602
 wdec_partition_l2,bench_boundary_cycles,282
+wdec_partition_l2,bench_boundary_gap_excess,0
+wdec_partition_l2,bench_boundary_lost_lookups,0
+wdec_partition_l2,bench_boundary_table_slack,390
 wdec_partition_l2,bench_cycles,6864
-wdec_partition_l2,bench_table_ready_cycles,275
+wdec_partition_l2,bench_table_ready_cycles,272
 wdec_partition_l2,bench_weights_per_lane_cycle,2.883
 wdec_partition_l2,bench_weights_per_lane_cycle_channel,2.846
 wdec_partition_l2,bench_west_east_cycles,17

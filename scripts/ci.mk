@@ -50,10 +50,13 @@ ci-equivalence: ci-partition-final ci-top-final .WAIT $(PART)/eqcheck.pass $(TOP
 # proofs of the context's surviving mutants and its unreached branch
 ci.formal = $(MAKE) --no-print-directory check-formal
 
-# proofs of the builder's, header's and input units' surviving mutants
+# proofs of the builder's, header's and input units' surviving mutants, in the proofs' job slot
+# once they end, so that they never hold a slot that the flow's next stage is waiting for
 ci.formal-builder = $(MAKE) --no-print-directory check-formal-builder
+ci-formal-builder: | ci-formal
 
-# the bench's bubble check against a context and a table-ready flag held back
+# the bench's bubble check against a context and a table-ready flag held back; 16 minutes of
+# four threads, so it stands outside ci and runs as make ci-bench-faults
 ci.bench-faults = $(MAKE) --no-print-directory check-bench-faults
 
 # hand-off constraints against the project's, on the hand-off views
@@ -105,6 +108,6 @@ $(CI_CHECKS:%=ci-%): ci-%:
 
 # the longest chain first, so that make gives its stages the free job slots
 ci: ci-partition-layout ci-top-layout ci-top-early ci-equivalence ci-floorplan ci-handoff ci-top-function \
-	ci-partition-function-early ci-formal ci-formal-builder ci-bench-faults
+	ci-partition-function-early ci-formal ci-formal-builder
 
 .PHONY: ci ci-l2 ci-derivative ci-partition-function-early $(CI_FLOW:%=ci-%) $(CI_CHECKS:%=ci-%)
