@@ -62,3 +62,5 @@ td01,2026-12-26,auklet_wdec_l2,whole sign-off (SIGNOFF PASS: 29 passed; lock com
 ci06,2026-12-26,both products,.ci/run on a clean clone (make ci ci-l2; every part passes in 48 min 22 s; release GDS byte for byte),,,,,,,8d57b12
 cs04,2026-12-26,both (derivative),make signoff PRODUCT=l2 on a clean clone (every step passes in 38 min; SIGNOFF PASS: 27 and 29 passed; layouts byte for byte those of pd01 and td01),+29.4 and +52.8,0,+8.4 and +10.8,0,0,9910 and 106308 (die),5adc3c3
 ci07,2026-12-26,both products,.ci/run on a clean clone (make ci ci-l2; every part passes; exit 0 in 46 min 23 s; release GDS byte for byte),,,,,,,a20fd56
+pf03,2026-12-27,both products,make check-bench-faults (clean RTL passes; each planted fault fails the bubble check),,,,,,,138b516
+pd02,2026-12-27,wdec_partition_l2,whole sign-off with the outline goal (SIGNOFF PASS: 28 passed; lock compared; goal met),+29.4,0,+8.4,0,0,9910 (die),dbf175e + layout of cs04
