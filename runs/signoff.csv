@@ -22,8 +22,11 @@ auklet_wdec,timed_endpoints,53798
 auklet_wdec,wire_length_um,337681
 auklet_wdec_l2,bench_bist_cycles,2602
 auklet_wdec_l2,bench_boundary_cycles,282
+auklet_wdec_l2,bench_boundary_gap_excess,0
+auklet_wdec_l2,bench_boundary_lost_lookups,0
+auklet_wdec_l2,bench_boundary_table_slack,390
 auklet_wdec_l2,bench_cycles,6864
-auklet_wdec_l2,bench_table_ready_cycles,275
+auklet_wdec_l2,bench_table_ready_cycles,272
 auklet_wdec_l2,bench_weights_per_lane_cycle,2.883
 auklet_wdec_l2,bench_weights_per_lane_cycle_channel,2.846
 auklet_wdec_l2,bench_west_east_cycles,17
