@@ -452,7 +452,7 @@ top        ``wdec_table_builder``: reset of ``step2`` in partition 1   proved eq
                                                                        ``busy`` differs only in reset, where the partition ignores
                                                                        it
 top        ``wdec_context``: ``~grant_last`` stuck at 1 in             proved equivalent. After the last grant of its block the
-           ``ready_next`` (101; control)                               context keeps ``ready``, and so its report, until it leaves
+           ``ready_next`` (101, 100 in cs05; control)                  context keeps ``ready``, and so its report, until it leaves
                                                                        the block. The router then drops the rest of the block or
                                                                        stands one or two blocks on. It reads the report only of a
                                                                        context in its own block, and it cannot come round to the
@@ -851,13 +851,14 @@ counts only the mutants that its own proofs settle.
 Results
 -------
 
-The latest results come from the whole sign-off runs ps07 (partition) and
-ts06 (top) in ``runs/``, with the default draw of mutants:
+The latest results come from the release runs of the clean build cs05
+(release 1.1), with the default draw of mutants. The layout figures equal
+those of the whole sign-off runs ps07 (partition) and ts06 (top):
 
 ============================  ======  ================================================================
 Run                           Result  Figure or failure
 ============================  ======  ================================================================
-``workload``                  pass    ``weights_per_lane_cycle`` 2.599, no decode bubble
+``workload``                  pass    ``weights_per_lane_cycle`` 2.599, no lookup lost at a boundary
 ``latency``                   pass    ``west_east_cycles`` 14, the 160 east beats at the same cycles on
                                       every partition; ``table_ready_cycles`` 272; every beat of
                                       ``timing`` at its cycle (12 to 75 after the first payload beat)
@@ -873,10 +874,10 @@ Run                           Result  Figure or failure
 ======================  ======================  ======================  ====
 Measure                 ``wdec_partition``      ``auklet_wdec``         Bar
 ======================  ======================  ======================  ====
-lines                   99.31% (724 of 729)     99.56% (1119 of 1124)               90%
-branches                99.69% (317 of 318)     99.80% (488 of 489)            90%
+lines                   99.31% (724 of 729)     99.56% (1119 of 1124)   90%
+branches                99.69% (317 of 318)     99.80% (488 of 489)     90%
 mutants, all            28 of 30                27 of 30                26
-mutants, control logic  15 of 20                17 of 20                14
+mutants, control logic  15 of 20                18 of 20                14
 ======================  ======================  ======================  ====
 
 Against the bench before the ``bist_fault`` runs and the ``timing`` case, the
