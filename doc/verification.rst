@@ -1065,8 +1065,12 @@ with those of the unmutated design, as for the release. Two survivors moved
 beats, and the cases of ``latency`` and ``short`` above were added for them.
 With those cases the clean-clone run cs04 caught 28 and 18 at the
 partition and 29 and 17 at the top (the same two proved equivalent by the
-command). The survivors left are the partition's 18, 24, 90 and 102 and the
-top's 24, 91, 98 and 108.
+command). With the bench of release 1.1 the runs pd02 and td02 caught 28 and
+18 at the partition and 29 and 18 at the top. The table-read rule now catches
+the partition's mutant 10 (an address bit of a table inverted at the macro
+pin), which the command had set aside, and the table-write rule the top's 98.
+The survivors left are the partition's 18, 24, 90 and 102 and the top's 24,
+91 and 108, and all but the partition's 90 are proved equivalent.
 
 At the partition level the command builds its drawn mutant into the
 partition module, so all eight partitions of the bench carry it, and a
