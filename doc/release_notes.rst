@@ -1,6 +1,139 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds the two-lane derivative (``wdec_partition_l2``,
+``auklet_wdec_l2``) as a second product beside the four-lane release, with
+its outline in the locked limits and a hand-off of its own. It also judges
+the decode bubble at the lanes, and answers the surviving mutants of both
+products by cases, checks and proofs. The four-lane RTL, constraints, flow
+and layouts are those of release 1.0.1, and its GDS are byte for byte the
+same. The derivative's RTL is frozen at ``88597c0`` and its layouts are
+those of run cs04.
+
+Release 1.1 was signed off from clean clones of its commits, placed beside
+the locked limits. ``make signoff SIGNOFF_RUN=--release`` rebuilt each
+product's layouts, ran the sign-off command at each level with its release
+bars, which compare every figure with ``runs/signoff.csv`` and let nothing
+stay open, and then every own check and the hand-off check. The four-lane
+product passed every step on commit ``4749577`` (run cs05) and the
+derivative on the same clone, updated to commit ``c60eb75``, which added
+only run records, before its top was signed off (run cs06). The derivative's figures were first
+recorded by whole runs with its outline as a goal (runs pd02 and td02).
+
+======================  ========  ===================  =====================================
+Level                   Run       Verdict              Checks
+======================  ========  ===================  =====================================
+``wdec_partition``      cs05      SIGNOFF PASS         29 passed, 5 not applicable (release)
+``auklet_wdec``         cs05      SIGNOFF PASS         30 passed, 4 not applicable (release)
+``wdec_partition_l2``   cs06      SIGNOFF PASS         29 passed, 5 not applicable (release)
+``auklet_wdec_l2``      cs06      SIGNOFF PASS         30 passed, 4 not applicable (release)
+======================  ========  ===================  =====================================
+
+``.ci/run`` on a clean clone of ``1378319`` passed every part in 73 minutes,
+beside two sign-off runs (run ci10).
+
+Layouts
+~~~~~~~
+
+The four-lane files are byte for byte those of release 1.0.1, and the
+derivative's those of cs04 (SHA-256, first 16 digits, from cs05 and cs06):
+
+======================  ====================  ====================  ====================
+Level                   GDS                   DEF                   netlist
+======================  ====================  ====================  ====================
+``wdec_partition``      ``508f8607a810c07d``  ``821e2584e8b7e54e``  ``7e66a73235e97f7c``
+``auklet_wdec``         ``829f0732502cdfee``  ``c809c1a286f34b00``  ``ab2bad77064e91cc``
+``wdec_partition_l2``   ``b365c0a72fe92b78``  ``74475a4d7fd8930d``  ``fb45b9a58957086f``
+``auklet_wdec_l2``      ``1fb61d81b4ffbaee``  ``0b05cbe3fcfb214c``  ``4d33b13c6729a739``
+======================  ====================  ====================  ====================
+
+The four-lane hand-off has the digests of release 1.0.1's in every GDS,
+LEF, netlist, SPEF and Liberty file and in ``scan_map.rst``. The six
+constraint files differ only in the commit that their third line names, and
+``interface.rst`` and ``integration.rst`` are this release's (cs05).
+
+Derivative
+~~~~~~~~~~
+
+* The locked limits hold the frozen outline as a die-area goal, at most
+  9,910 um2 for the partition (229.392 x 43.200 um) and 106,308 um2 for the
+  top (291.654 x 364.500 um). Both are met (pd02, td02).
+* ``make handoff PRODUCT=l2`` writes the derivative's hand-off into
+  ``build/handoff_l2`` from the release's scripts, with the level names and
+  the lane count passed in. ``make check-handoff PRODUCT=l2`` agrees with the
+  project's constraints within 0.145 ps in every port group, mode and corner
+  checked, reads no file of the sign-off install, and fails on both planted
+  faults (ho04). The top in shift through the shift views agrees with flat
+  timing within 0.7 ps at the partition pins (ho05). :doc:`integration`
+  (Two-lane derivative) gives its pins, bumps, power, BIST map, scan map,
+  clock insertion by corner, port budgets and modes.
+* ``doc/scan_map_l2.rst`` numbers each macro's fail flag by its status bit,
+  8p + 2l + b, as the result packet keeps eight flags a partition. The first
+  map gave the sequencer's numbering, 4p + 2l + b.
+* ``make signoff PRODUCT=l2`` now includes the hand-off check.
+
+Verification
+~~~~~~~~~~~~
+
+* The decode bubble is defined by the lanes' table reads (:doc:`spec`,
+  Block boundaries) and measured at the macro pins by the bench's macro
+  model. No lane loses a lookup at any boundary after a block of 300 cycles
+  or more at either lane count (``boundary_lost_lookups`` 0). The sequence
+  that failed the earlier beat-gap check is back in ``boundary``, and a
+  context held back 2 or 3 cycles at a new block, or a table-ready flag 24
+  cycles late, fails the new check (``make check-bench-faults``, run pf03).
+* ``table_ready_cycles`` at two lanes subtracts the two-lane decode latency
+  of the ``table`` case, 10 cycles, and is exact: 272 at both lane counts.
+* Outside BIST the bench allows a table write only as part of a whole build.
+  This kills the builder's stale-write mutant (release top 103, derivative
+  top 98) and an inverted macro address bit that the command had set aside.
+* The case ``straddle`` reaches the two arms of ``wdec_part_input`` that
+  remove two payload beats in one cycle at two lanes, found by a cover. The
+  only line and branch left uncovered at any level is the report branch at
+  ``wdec_context.v`` line 473, which is proved unreachable at both lane
+  counts.
+* Proofs settle more survivors, each with a weakened task that must fail
+  (``make check-formal``, ``make check-formal-builder``): builder hold,
+  stage and step2 mutants, the header's parity write, two reset values, the
+  derivative's ``held_taken`` and ``symbols_left`` mutants. Release
+  partition mutant 91, explained before by reading, is shown not equivalent.
+* CI runs the builder proofs beside the others.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` is empty. These stay open:
+
+* Register to macro paths of the four-lane partition keep +99.4 ps on
+  sign-off's extraction but +90.6 ps on the flow's own. All macro paths and
+  power figures rest on the macro's typical-only view and are estimates.
+* Survivors of the command's draws. In the four-lane partition, 91 is not
+  equivalent and no case yet checks the beat timing that it moves, and 4,
+  90, 95 and 106 are explained by reading, with bounded checks for the
+  three ``pair_single`` mutants. In the derivative's partition, 90 is of the
+  same kind. Every other survivor of both products is proved equivalent by
+  the project's proofs, which the command does not count, and those proofs
+  rest on rules of the units around each model that were read, not proved.
+* The report branch at ``wdec_context.v`` line 473 is proved unreachable at
+  both lane counts and stays counted as uncovered.
+* At two lanes the first beat leaves 17 cycles after its payload, the whole
+  budget. After a long block, a block whose codes share no read opens with a
+  beat gap of 8 cycles against 6 inside the block, with no lookup lost.
+* The least table slack of the cases is 22 cycles at two lanes and 76 at
+  four, so a table-ready flag late by less than that passes the bench.
+* The hand-off constraints of both products fit their present layouts only.
+* ``LANES`` of 3, 5 and 6 are not built.
+* The bench runs in two states only, scan capture is not a timed mode, and
+  no test patterns were produced. Only the static drop was analysed.
+
+Of release 1.0.1's open items, this release settles the survivors of the
+four-lane top, which are all proved or killed now, and two of the
+partition's (20 and 109, proved), and it corrects the reading of the
+partition's 91. The other items stand.
+
 Release 1.0.1
 -------------
 

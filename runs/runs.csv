@@ -67,3 +67,4 @@ pd02,2026-12-27,wdec_partition_l2,whole sign-off with the outline goal (SIGNOFF 
 ci10,2026-12-27,both products,.ci/run on a clean clone beside two sign-off runs (make ci ci-l2; every part passes; exit 0 in 73 min 4 s; release GDS byte for byte),,,,,,,1378319
 td02,2026-12-27,auklet_wdec_l2,whole sign-off with the outline goal (SIGNOFF PASS: 29 passed; lock compared; goals met),+52.8,0,+10.8,0,0,106308 (die),1378319 + layout of cs04
 cs05,2026-12-27,both (release),make signoff SIGNOFF_RUN=--release on a clean clone (every step passes in 85 min; SIGNOFF PASS: 29 and 30 passed with the release bars; layouts byte for byte those of release 1.0.1),+23.9 and +23.2,0,+9.7 and +10.7,0,0,14889 and 144510 (die),4749577
+cs06,2026-12-27,both (derivative),make signoff PRODUCT=l2 SIGNOFF_RUN=--release on the clean clone of cs05 (every step passes in 65 min; SIGNOFF PASS: 29 and 30 passed with the release bars; layouts byte for byte those of cs04),+29.4 and +52.8,0,+8.4 and +10.8,0,0,9910 and 106308 (die),4749577 then c60eb75
