@@ -11,7 +11,8 @@ the decode bubble at the lanes, and answers the surviving mutants of both
 products by cases, checks and proofs. The four-lane RTL, constraints, flow
 and layouts are those of release 1.0.1, and its GDS are byte for byte the
 same. The derivative's RTL is frozen at ``88597c0`` and its layouts are
-those of run cs04.
+those of run cs04. Release 1.1 is the commit that brings this section, whose
+sources and scripts are those of the runs below.
 
 Release 1.1 was signed off from clean clones of its commits, placed beside
 the locked limits. ``make signoff SIGNOFF_RUN=--release`` rebuilt each
