@@ -122,6 +122,7 @@ module west_miter (
     wdec_west_in u_original (
         .clk           (clk),
         .rst_n         (rst_n),
+        .port_rst_n    (rst_n),
         .west_in_valid (west_in_valid),
         .west_in_ready (west_in_ready[0]),
         .west_in_dest  (west_in_dest),
@@ -138,6 +139,7 @@ module west_miter (
     wdec_west_in_mutant u_mutant (
         .clk           (clk),
         .rst_n         (rst_n),
+        .port_rst_n    (rst_n),
         .west_in_valid (west_in_valid),
         .west_in_ready (west_in_ready[1]),
         .west_in_dest  (west_in_dest),

@@ -30,16 +30,19 @@
     // reset fan-out
     wire [8:0] unit_rst_n;
     wire [7:0] part_rst_n;
+    wire [1:0] port_rst_n;
 
     wdec_reset #(
         .UNITS (9),
-        .PARTS (8)
+        .PARTS (8),
+        .PORTS (2)
     ) u_reset (
         .clk        (clk),
         .rst_n      (rst_n),
         .test_mode  (test_mode),
         .unit_rst_n (unit_rst_n),
-        .part_rst_n (part_rst_n)
+        .part_rst_n (part_rst_n),
+        .port_rst_n (port_rst_n)
     );
 
     // west input
@@ -55,6 +58,7 @@
     wdec_west_in u_west_in (
         .clk           (clk),
         .rst_n         (unit_rst_n[0]),
+        .port_rst_n    (port_rst_n[0]),
         .west_in_valid (west_in_valid),
         .west_in_ready (west_in_ready),
         .west_in_dest  (west_in_dest),
@@ -166,6 +170,7 @@
     wdec_status u_status (
         .clk           (clk),
         .rst_n         (unit_rst_n[3]),
+        .port_rst_n    (port_rst_n[1]),
         .packet_valid  (packet_valid),
         .packet_ready  (packet_ready),
         .packet_head   (packet_head),

@@ -3,6 +3,8 @@ module wdec_packer #(
 ) (
     input  wire                   clk,
     input  wire                   reset,
+    // a copy of reset from the same register stage that closes the port alone
+    input  wire                   port_reset,
 
     input  wire [1:0]             block_valid,
     input  wire [3:0]             block_index,
@@ -169,7 +171,8 @@ module wdec_packer #(
         end
     end
 
-    assign out_valid = head_valid;
+    // the port is closed in every cycle in which the partition's registers sample the reset
+    assign out_valid = head_valid & ~port_reset;
     assign out_data = head_data;
     assign empty = ~head_valid & ~spare_valid;
 

@@ -50,9 +50,12 @@
     /* verilator lint_on UNUSEDSIGNAL */
     assign scan_out = 5'd0;
 
+    // the partition's reset, and a copy of it that closes the east port alone
     reg reset;
+    reg port_reset;
     always @(posedge clk) begin
         reset <= ~rst_n;
+        port_reset <= ~rst_n;
     end
 
     // input stage
@@ -302,6 +305,7 @@
     ) u_packer (
         .clk          (clk),
         .reset        (reset),
+        .port_reset   (port_reset),
         .block_valid  (block_valid),
         .block_index  (block_index),
         .block_pairs  (block_pairs),

@@ -1,6 +1,8 @@
 module wdec_status (
     input  wire        clk,
     input  wire        rst_n,
+    // a copy of rst_n from the same fan-out stage that closes the port alone
+    input  wire        port_rst_n,
 
     input  wire        packet_valid,
     output wire        packet_ready,
@@ -50,7 +52,8 @@ module wdec_status (
         end
     end
 
-    assign west_st_valid = out_valid;
+    // the port is closed in every cycle in which this unit's registers sample the reset
+    assign west_st_valid = out_valid & port_rst_n;
     assign west_st_data = out_data;
 
 endmodule

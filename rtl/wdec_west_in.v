@@ -1,6 +1,8 @@
 module wdec_west_in (
     input  wire         clk,
     input  wire         rst_n,
+    // a copy of rst_n from the same fan-out stage that closes the port alone
+    input  wire         port_rst_n,
 
     input  wire         west_in_valid,
     output wire         west_in_ready,
@@ -89,7 +91,8 @@ module wdec_west_in (
         end
     end
 
-    assign west_in_ready = ready_q;
+    // the port is closed in every cycle in which this unit's registers sample the reset
+    assign west_in_ready = ready_q & port_rst_n;
     assign beat_valid = count != 2'd0;
     // the header fields that the dispatcher decodes get their own copy of the read pointer,
     // so they do not wait for the buffer tree of the 256-bit select
