@@ -17,8 +17,8 @@ set_timing_derate -late -net_delay 1.05
 
 # test controls per mode
 if {$sdc_mode eq "shift"} {
-    # in shift the scan muxes select the chains, every clock gate is open and the reset synchronizer is bypassed
-    set_case_analysis 1 [get_ports scan_en]
+    # in shift every clock gate is open and the reset synchronizer is bypassed
+    # scan_en is left free, because it switches between shift and capture on every pattern
     set_case_analysis 1 [get_ports test_mode]
 } else {
     # in func and bist the flops capture functional data and the clock gates follow their enables

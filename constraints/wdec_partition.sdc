@@ -21,8 +21,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
 # test controls per mode
 if {$sdc_mode eq "shift"} {
-    # in shift the scan muxes select the chains and every clock gate is open
-    set_case_analysis 1 [get_ports scan_en]
+    # in shift every clock gate is open
+    # scan_en is left free, because it switches between shift and capture on every pattern
     set_case_analysis 1 [get_ports test_mode]
 } else {
     # in func and bist the flops capture functional data and the clock gates follow their enables

@@ -31,8 +31,9 @@ proc read_tree_constraints {} {
     }
 }
 
-# The scan enable and test mode are held constant in every mode, so the timer gives their
-# trees no slew and repair leaves them weak, while sign-off still checks their limits.
+# The test mode is held constant in every mode and the scan enable in func and bist, so the
+# timer gives their trees no slew there and repair can leave them weak, while sign-off still
+# checks their limits.
 # Repair them with both ports left free, then read the constraints again.
 proc repair_test_trees {} {
     global timing_modes
