@@ -66,7 +66,8 @@ ci-handoff: ci-partition-final ci-top-final .WAIT handoff
 # derivative
 # The two-lane product runs in a make of its own with PRODUCT=l2, which takes its job slots from
 # this one. Its levels, build folders and stamps are apart from the release's, so neither make
-# remakes a file that the other is reading.
+# remakes a file that the other is reading. It is judged as the release is, but for the hand-off
+# and the proofs.
 ci-l2:
 	+$(MAKE) --no-print-directory PRODUCT=l2 ci-derivative
 
@@ -75,24 +76,14 @@ LANES_TAKEN := 2 4
 LANES_TRIED := 1 2 3 4 5 6 7
 ci.lanes = ./scripts/check_lanes.sh "$(LANES_TAKEN)" "$(LANES_TRIED)" $(CI)/lanes
 
-# the flow to detailed routing, with early sign-off on the routed layouts
-ci.partition-route-early = signoff run signoff/$(PART_LEVEL).toml --early $(PART)/5_2_route.def -j $(THREADS) \
-	--out $(CI)/$(PART_LEVEL).route_early
-ci.top-route-early = signoff run signoff/$(TOP_LEVEL).toml --early $(TOP)/5_2_route.def -j $(THREADS) \
-	--out $(CI)/$(TOP_LEVEL).route_early
-
-ci-partition-route: $(PART)/5_2_route.def
-ci-top-route: ci-partition-final .WAIT $(TOP)/5_2_route.def
-ci-partition-route-early: ci-partition-route
-ci-top-route-early: ci-top-route ci-partition-final
-
-ci-derivative: ci-top-route-early ci-partition-route-early ci-top-function ci-partition-function ci-lanes
+ci-derivative: ci-partition-layout ci-top-layout ci-top-early ci-equivalence ci-floorplan ci-top-function \
+	ci-partition-function-early ci-lanes
 
 # verdicts
 # Each check logs to its own file and prints one line, with the log's tail when it fails.
-CI_FLOW := partition-place partition-final top-place top-final equivalence partition-route top-route
+CI_FLOW := partition-place partition-final top-place top-final equivalence
 CI_CHECKS := partition-function top-function partition-early top-early partition-layout top-layout floorplan \
-	handoff formal formal-builder bench-faults lanes partition-route-early top-route-early
+	handoff formal formal-builder bench-faults lanes
 
 $(CI_FLOW:%=ci-%): ci-%:
 	@echo "pass $(CI_LABEL)$* (done $$(date +%T))"
