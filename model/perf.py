@@ -231,16 +231,26 @@ def main():
     parser.add_argument("--seeds", type=int, default=3, help="workloads of each kind")
     parser.add_argument("--target", type=float, default=2.5)
     parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--rates", action="store_true",
+                        help="the sets of the rates and one_length cases in place of the workloads")
     args = parser.parse_args()
     wm.set_lanes(args.lanes)
 
     sets = {}
-    for kind in ("laplacian", "channel"):
-        for seed in range(args.seeds):
-            sets[f"{kind}-{seed}"] = workload(kind, 100 + seed + (50 if kind == "channel" else 0))
-    for dest, blocks in gc.workload_blocks().items():
-        sets[f"case-p{dest}"] = blocks
-    sets["extreme"] = extreme(200)
+    if args.rates:
+        for kind, _, _, blocks in gc.rate_sets():
+            number = sum(name.startswith(kind) for name in sets)
+            sets[kind if kind != "peaked" else f"peaked-{number}"] = blocks
+        rng = random.Random(1019)
+        for length in range(1, 9):
+            sets[f"length-{length}"] = [gc.one_length_block(rng, length, 0)]
+    else:
+        for kind in ("laplacian", "channel"):
+            for seed in range(args.seeds):
+                sets[f"{kind}-{seed}"] = workload(kind, 100 + seed + (50 if kind == "channel" else 0))
+        for dest, blocks in gc.workload_blocks().items():
+            sets[f"case-p{dest}"] = blocks
+        sets["extreme"] = extreme(200)
 
     depths = [int(d) for d in args.depths.split(",")]
     delays = [int(d) for d in args.delays.split(",")]
@@ -258,6 +268,15 @@ def main():
             pooled = max(pooled, per_read)
             row.append(f"{value:6.3f}")
         print(f"{name:12s} {bits:6.3f} {pooled:8.3f} " + " ".join(row), flush=True)
+
+    if args.rates:
+        peaked = [name for name in sets if name.startswith("peaked")]
+        for delay, depth in columns:
+            values = [results[name, delay, depth] for name in peaked]
+            below = sum(value < args.target for value in values)
+            print(f"d = {delay}, Q = {depth}: peaked sets {min(values):.3f} to {max(values):.3f}, "
+                  f"{below} of {len(values)} under {args.target}")
+        return
 
     workload_sets = [name for name in sets if name != "extreme"]
     chosen = None

@@ -123,6 +123,7 @@
   int first_west_cycle [PARTS];
 
   int block_words [PARTS*MAX_BLOCKS];
+  int block_weights [PARTS*MAX_BLOCKS];
   int block_beats [PARTS*MAX_BLOCKS];
   int block_first_beat [PARTS*MAX_BLOCKS];
   bit block_last [PARTS*MAX_BLOCKS];
@@ -165,6 +166,10 @@
   bit suspect_taken;
   bit bist_pending;
   int bist_config;
+
+  // measured sets of the rate cases
+  localparam int MAX_SETS = 16;
+  logic [31:0] set_mem [0:MAX_SETS];
 
   // driver and run state
   bit drive_valid;
@@ -386,6 +391,7 @@
         fail("more blocks than the bench's arrays");
       weights = data[231:216];
       block_words[base + block] = data[215:200];
+      block_weights[base + block] = weights;
       block_beats[base + block] = (weights + 15) / 16;
       block_first_beat[base + block] = beats_declared[dest];
       block_last[base + block] = data[248];
@@ -848,6 +854,120 @@
       fail($sformatf("%.3f weights per lane and cycle, under the goal of %.1f", lowest, RATE_GOAL));
   endtask
 
+  // rate of each set of the case's sets.hex. the span adds the last beat's rounds to its
+  // cycle, so a packer at full pace gives 4 weights a lane a cycle at either lane count. a
+  // rate under the goal is a figure here, not a failure
+  task automatic report_rates();
+    string path;
+    int handle;
+    int sets;
+    int kind;
+    int length;
+    int part;
+    int count;
+    int index;
+    int first_beat;
+    int last_beat;
+    int start;
+    int stop;
+    int span;
+    int weights;
+    int words;
+    int peaked;
+    int below;
+    real rate;
+    real bits;
+    real lowest;
+    real highest;
+    string label;
+
+    path = {CASE_FOLDER, case_name, "/sets.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      fail({"missing set list ", path});
+    $fclose(handle);
+    for (int s = 0; s <= MAX_SETS; s++)
+      set_mem[s] = '0;
+    $readmemh(path, set_mem);
+    sets = set_mem[0];
+    if (sets < 1 || sets > MAX_SETS)
+      fail($sformatf("%s lists %0d sets, 1 to %0d allowed", path, sets, MAX_SETS));
+
+    peaked = 0;
+    below = 0;
+    lowest = 0.0;
+    highest = 0.0;
+    for (int s = 1; s <= sets; s++) begin
+      kind = set_mem[s][31:24];
+      length = set_mem[s][23:16];
+      part = set_mem[s][15:12];
+      count = set_mem[s][11:8];
+      index = part * MAX_BLOCKS + set_mem[s][7:0];
+      if (part >= PARTS || count == 0 || set_mem[s][7:0] + count > block_count[part])
+        fail($sformatf("set %0d names blocks that partition %0d did not get", s, part));
+
+      // the first table is built before the first payload beat, and every later payload
+      // comes before the block ahead of it has left
+      if (build_done[index] >= block_payload_cycle[index])
+        fail($sformatf("set %0d: the table of its first block was written until cycle %0d, its payload came in cycle %0d",
+                       s, build_done[index], block_payload_cycle[index]));
+      for (int b = 1; b < count; b++) begin
+        last_beat = block_first_beat[index + b - 1] + block_beats[index + b - 1] - 1;
+        if (block_payload_cycle[index + b] >= beat_cycle[part * MAX_EAST + last_beat])
+          fail($sformatf("set %0d: the payload of block %0d came after the block ahead of it had left", s, b));
+      end
+
+      first_beat = block_first_beat[index];
+      last_beat = block_first_beat[index + count - 1] + block_beats[index + count - 1] - 1;
+      start = beat_cycle[part * MAX_EAST + first_beat];
+      stop = beat_cycle[part * MAX_EAST + last_beat];
+
+      // the other partitions are idle
+      for (int p = 0; p < PARTS; p++)
+        for (int i = 0; i < east_total[p]; i++)
+          if (p != part && beat_cycle[p * MAX_EAST + i] >= start && beat_cycle[p * MAX_EAST + i] <= stop)
+            fail($sformatf("set %0d: partition %0d gave east beat %0d while partition %0d was measured", s, p, i, part));
+
+      weights = 0;
+      words = 0;
+      for (int b = 0; b < count; b++) begin
+        weights = weights + block_weights[index + b];
+        words = words + block_words[index + b];
+      end
+      span = stop - start + ROUNDS_A_BEAT;
+      rate = weights / (LANES * 1.0 * span);
+      bits = 32.0 * words / weights;
+
+      case (kind)
+        1: label = "skewed";
+        2: label = "peaked";
+        3: label = "six_to_one";
+        4: label = $sformatf("one_length_%0d", length);
+        default: fail($sformatf("set %0d has unknown kind %0d", s, kind));
+      endcase
+      $display("set %0d (%s), partition %0d, %0d blocks: %0d weights in %0d cycles, %.3f payload bits a weight, %.3f weights per lane and cycle",
+               s, label, part, count, weights, span, bits, rate);
+      if (kind == 2) begin
+        if (peaked == 0 || rate < lowest)
+          lowest = rate;
+        if (peaked == 0 || rate > highest)
+          highest = rate;
+        if (rate < RATE_GOAL)
+          below = below + 1;
+        peaked = peaked + 1;
+      end else begin
+        $display("FIGURE rate_%s %.3f", label, rate);
+      end
+    end
+
+    if (peaked > 0) begin
+      $display("%0d of %0d peaked sets under %.1f weights per lane and cycle", below, peaked, RATE_GOAL);
+      $display("FIGURE rate_peaked_lowest %.3f", lowest);
+      $display("FIGURE rate_peaked_highest %.3f", highest);
+      $display("FIGURE rate_peaked_sets_below_goal %0d", below);
+    end
+  endtask
+
   // beat gaps at the end of every block of 300 cycles or more, against the largest inside it
   task automatic report_gaps();
     int base;
@@ -1232,6 +1352,12 @@
           report_lost_lookups(1'b1);
         end
         judge_lost_lookups();
+      end
+      "rates": begin
+        run_case("rates");
+        report_rates();
+        run_case("one_length");
+        report_rates();
       end
       "latency": begin
         run_case("latency");
