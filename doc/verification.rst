@@ -363,6 +363,107 @@ late both lanes of partition 7 lost a lookup there (run pf03, 2 lookups, in
 partitions lost 27. At four lanes no case is
 that tight, and a flag up to 76 cycles late passes.
 
+Rates of codes at risk
+~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``+test=rates`` measures the decode rate on codes where the goal of
+2.5 weights a lane a cycle is at risk, and on codes of a single length. It
+drives the cases ``rates`` and ``one_length`` with every ``east_ready`` at 1,
+and every common check applies, so a wrong or lost beat or a stall fails it.
+Each case has a file ``sets.hex`` that names its measured sets. A set is one
+block of N = 16,384 or four blocks of N = 4,096 on one partition alone. The
+first two headers of a set are followed by a barrier with a wait of 400
+cycles, and its payloads and later headers are then sent back to back, so
+the payload waits in the input. The run fails when the first table of a set
+was not written before its first payload beat, when a payload of the set
+comes after the block ahead of it has left, or when another partition gives
+an east beat during the set.
+
+The rate of a set is its weights over the cycles from the first east beat of
+its first block to the last east beat of its last block, divided by the lane
+count. The last beat adds the cycles of its rounds (one at four lanes, two at
+two lanes), so a packer at full pace gives 4 weights a lane a cycle at either
+lane count. The bits a weight are the payload words times 32 over the
+weights. A rate under 2.5 is printed as a figure and does not fail the run.
+For the peaked sets the run prints the lowest and highest rate and the number
+of sets under 2.5.
+
+The sign-off command takes at most twelve runs a bench, and the list of each
+design file holds twelve, so this run is not in it. ``scripts/bench_rates.py``
+runs it at both lane counts through the command's bench, with a scratch
+configuration of the top that holds this run alone, and prints every set and
+figure. Each lane count takes about 4 seconds of simulation once the bench is
+built (55,135 cycles at four lanes and 94,609 at two lanes). The figures below
+come from runs rt01 (four lanes) and rt02 (two lanes), both made with that
+script at commit ``759fd82``.
+
+==================================  ===========================  =============  =============  =============  =============
+Figure                              Blocks                       Bits a         Weights a      Bits a         Weights a
+                                                                 weight, 4      lane a cycle,  weight, 2      lane a cycle,
+                                                                 lanes          4 lanes        lanes          2 lanes
+                                                                                (rt01)                        (rt02)
+==================================  ===========================  =============  =============  =============  =============
+``rate_skewed``                     one 1-bit code, fifteen      2.03           2.263          2.02           2.441
+                                    7-bit codes carrying a
+                                    sixth of the weights
+``rate_six_to_one``                 one 1-bit code, fifteen      2.03           1.865          2.01           2.082
+                                    8-bit codes, 6 to 1
+``rate_peaked_lowest``              ten peaked sets, symbol 8    1.94 to 1.99   2.496          1.92 to 1.98   2.690
+                                    at about 63%, each block
+                                    with its own code
+``rate_peaked_highest``             as above                                    2.571                         2.785
+``rate_peaked_sets_below_goal``     as above                                    1                             0
+``rate_one_length_1``               one length, L = 1            1              4.000          1              4.000
+``rate_one_length_2``               L = 2                        2              4.000          2              4.000
+``rate_one_length_3``               L = 3                        3              2.001          3              2.001
+``rate_one_length_4``               L = 4                        4              2.001          4              2.001
+``rate_one_length_5``               L = 5                        5              1.001          5              1.001
+``rate_one_length_6``               L = 6                        6              0.963          6              0.980
+``rate_one_length_7``               L = 7                        7              0.945          7              0.970
+``rate_one_length_8``               L = 8                        8              0.865          8              0.924
+==================================  ===========================  =============  =============  =============  =============
+
+At two lanes fewer chunks leave less padding in the last word of each
+chunk, so the bits a weight are a little lower. The code bits alone
+are 2.000 for the skewed and six to one blocks. A read takes at most four
+symbols and at most 8 bits, so a code of one length L gives 4, 4, 2, 2 and 1
+weights a read for L = 1 to 5, and the lanes make one read a cycle there. At
+L = 6 to 8 they make fewer.
+
+``model/perf.py --rates`` runs the performance model on the blocks of both
+cases. At Q = 4, the depth of the model that matches the RTL's queue of 5
+(:doc:`spec`, Pair queue depth), it gives:
+
+=========================  ===========  ===========  ===========  ===========  ===========  ===========
+Blocks                     Symbols a    d = 0,       d = 1,       Symbols a    d = 0,       d = 1,
+                           read, 4      4 lanes      4 lanes      read, 2      2 lanes      2 lanes
+                           lanes                                  lanes
+=========================  ===========  ===========  ===========  ===========  ===========  ===========
+skewed                     2.52         2.321        2.194        2.61         2.473        2.386
+six to one                 2.21         1.901        1.804        2.30         2.083        2.016
+peaked, ten sets           2.80 to      2.550 to     2.409 to     2.89 to      2.705 to     2.632 to
+                           2.86         2.626        2.501        2.97         2.805        2.731
+peaked, sets under 2.5                  0            8                         0            0
+one length, L = 6                       0.969        0.941                     0.969        0.941
+one length, L = 7                       0.955        0.914                     0.955        0.914
+one length, L = 8                       0.889        0.800                     0.889        0.800
+=========================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The symbols a read are the weights over the reads that took a symbol. The six
+to one code pools fewer than 2.5 symbols a read, so no refill can bring it to
+the goal, and its shortfall is the four-symbol lookup. The skewed code pools
+2.52 symbols a read at four lanes and 2.61 at two, so a lane that read in
+every cycle would only just reach 2.5. The model stays under 2.5 with it even
+at d = 0, and d = 1 takes 0.09 to 0.13 more. Its shortfall is mainly the
+lookup, and the refill delay adds to it. The peaked codes pool 2.8 symbols a
+read or more and reach 2.5 at d = 0, and at four lanes fall under it at
+d = 1, so the refill delay is the cause of the peaked set under 2.5 in rt01.
+On the skewed, six to one and peaked blocks the RTL lies between the model's
+d = 0 and d = 1 at four lanes, as Pair queue depth in :doc:`spec` describes,
+and at or just under d = 0 at two lanes. On the one-length blocks of 6 to 8
+bits at two lanes it gives more than the model at d = 0 (0.980, 0.970 and
+0.924 against 0.969, 0.955 and 0.889). That difference is not explained.
+
 Coverage and mutants
 --------------------
 

@@ -68,3 +68,5 @@ ci10,2026-12-27,both products,.ci/run on a clean clone beside two sign-off runs 
 td02,2026-12-27,auklet_wdec_l2,whole sign-off with the outline goal (SIGNOFF PASS: 29 passed; lock compared; goals met),+52.8,0,+10.8,0,0,106308 (die),1378319 + layout of cs04
 cs05,2026-12-27,both (release),make signoff SIGNOFF_RUN=--release on a clean clone (every step passes in 85 min; SIGNOFF PASS: 29 and 30 passed with the release bars; layouts byte for byte those of release 1.0.1),+23.9 and +23.2,0,+9.7 and +10.7,0,0,14889 and 144510 (die),4749577
 cs06,2026-12-27,both (derivative),make signoff PRODUCT=l2 SIGNOFF_RUN=--release on the clean clone of cs05 (every step passes in 65 min; SIGNOFF PASS: 29 and 30 passed with the release bars; layouts byte for byte those of cs04),+29.4 and +52.8,0,+8.4 and +10.8,0,0,9910 and 106308 (die),4749577 then c60eb75
+rt01,2026-12-27,auklet_wdec,bench +test=rates through scripts/bench_rates.py (BENCH PASS; rate figures in doc/verification.rst),,,,,,,759fd82
+rt02,2026-12-27,auklet_wdec_l2,bench +test=rates through scripts/bench_rates.py (BENCH PASS; rate figures in doc/verification.rst),,,,,,,759fd82
