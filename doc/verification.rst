@@ -366,9 +366,9 @@ that tight, and a flag up to 76 cycles late passes.
 Rates of codes at risk
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The run ``+test=rates`` measures the decode rate on codes where the goal of
-2.5 weights a lane a cycle is at risk, and on codes of a single length. It
-drives the cases ``rates`` and ``one_length`` with every ``east_ready`` at 1,
+The run ``+test=workload``, after its workload cases, measures the decode rate
+on codes where the goal of 2.5 weights a lane a cycle is at risk, and on codes
+of a single length. It drives the cases ``rates`` and ``one_length`` with every ``east_ready`` at 1,
 and every common check applies, so a wrong or lost beat or a stall fails it.
 Each case has a file ``sets.hex`` that names its measured sets. A set is one
 block of N = 16,384 or four blocks of N = 4,096 on one partition alone. The
@@ -388,20 +388,16 @@ weights. A rate under 2.5 is printed as a figure and does not fail the run.
 For the peaked sets the run prints the lowest and highest rate and the number
 of sets under 2.5.
 
-The sign-off command takes at most twelve runs a bench, and the list of each
-design file holds twelve, so this run is not in it. ``scripts/bench_rates.py``
-runs it at both lane counts through the command's bench, with a scratch
-configuration of the top that holds this run alone, and prints every set and
-figure. Each lane count takes about 4 seconds of simulation once the bench is
-built (55,135 cycles at four lanes and 94,609 at two lanes). The figures below
-come from runs rt01 (four lanes) and rt02 (two lanes), both made with that
-script at commit ``759fd82``.
+The two cases add 55,135 cycles to the run at four lanes and 94,609 at two
+lanes, about 4 seconds of simulation. The figures below come from the
+sign-off runs ps08 (four lanes) and pd03 (two lanes), and the top's runs ts07
+and td03 give the same.
 
 ==================================  ===========================  =============  =============  =============  =============
 Figure                              Blocks                       Bits a         Weights a      Bits a         Weights a
                                                                  weight, 4      lane a cycle,  weight, 2      lane a cycle,
                                                                  lanes          4 lanes        lanes          2 lanes
-                                                                                (rt01)                        (rt02)
+                                                                                (ps08)                        (pd03)
 ==================================  ===========================  =============  =============  =============  =============
 ``rate_skewed``                     one 1-bit code, fifteen      2.03           2.263          2.02           2.441
                                     7-bit codes carrying a
@@ -457,7 +453,7 @@ every cycle would only just reach 2.5. The model stays under 2.5 with it even
 at d = 0, and d = 1 takes 0.09 to 0.13 more. Its shortfall is mainly the
 lookup, and the refill delay adds to it. The peaked codes pool 2.8 symbols a
 read or more and reach 2.5 at d = 0, and at four lanes fall under it at
-d = 1, so the refill delay is the cause of the peaked set under 2.5 in rt01.
+d = 1, so the refill delay is the cause of the peaked set under 2.5 in ps08.
 On the skewed, six to one and peaked blocks the RTL lies between the model's
 d = 0 and d = 1 at four lanes, as Pair queue depth in :doc:`spec` describes,
 and at or just under d = 0 at two lanes. On the one-length blocks of 6 to 8

@@ -1352,8 +1352,6 @@
           report_lost_lookups(1'b1);
         end
         judge_lost_lookups();
-      end
-      "rates": begin
         run_case("rates");
         report_rates();
         run_case("one_length");
