@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
     }
     set status [$inst getPlacementStatus]
     set location [$inst getLocation]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
 
     set inst [odb::dbInst_create $block $twin $name]
@@ -27,6 +28,9 @@ foreach inst [$block getInsts] {
         [$inst findITerm $pin] connect $net
     }
     [$inst findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} {
+        $group addInst $inst
+    }
     # each scan input loops to its own output until the chains are stitched after global placement
     [$inst findITerm SI] connect [dict get $nets QN]
     if {$status ne "NONE"} {
