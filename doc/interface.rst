@@ -33,10 +33,11 @@ Port               Dir   Width  Function
 ``east_data``      out   1024   output beats, partition p at bits 128p+127:128p
 =================  ====  =====  ==========================================
 
-``west_in_ready`` is driven from a register. ``west_in_data`` and
-``west_in_dest`` are ignored while ``west_in_valid`` is 0. Once
+``west_in_ready`` is driven from a register, gated by reset (see Reset).
+``west_in_data`` and ``west_in_dest`` are ignored while ``west_in_valid`` is
+0, and ``west_in_valid`` may fall before its beat is taken. Once
 ``east_valid[p]`` or ``west_st_valid`` is 1 it stays 1, with its data
-unchanged, until the beat is accepted.
+unchanged, until the beat is accepted or a reset closes the port.
 
 Input stream
 ------------
@@ -58,9 +59,9 @@ A configuration packet is one beat and may stand wherever a header may. The
 header positions of a destination are:
 
 * while the destination is idle;
-* directly after a header without ``last`` whose predecessor's payload has
-  not been sent yet, that is, the position of header(k+1) ahead of
-  payload(k).
+* after header(k) without ``last`` once payload(k-1) has been sent (at once
+  when header(k) is the first after idle), that is, the position of
+  header(k+1) ahead of payload(k).
 
 Headers and configuration packets carry a kind field in their first beat.
 Payload beats carry none; their count is ``ceil(L/8)`` for a payload of
@@ -190,7 +191,7 @@ Error flags (read status)
 Bits      Flag           Set by
 ========  =============  ===============================================
 4p+0      code           partition p: over-subscribed or empty code, or a length over 8
-4p+1      offsets        partition p: offsets not increasing, ``offset[0]`` not 0 or past L
+4p+1      offsets        partition p: an offset below the one before it, ``offset[0]`` not 0 or past L
 4p+2      overrun        partition p: a chunk read past its words, or a window with no code
 4p+3      length         partition p: payload words left over at the end of a block
 32        channel        a header whose channel modulo 8 is not its destination
@@ -213,8 +214,8 @@ length of 9 to 15                          taken as 0 (unused); flag code
 Kraft sum over 1 (over-subscribed)         table as built by the canonical rule; flag code
 all lengths 0 (empty code)                 every window has no code; flag code
 window with no code (incomplete code)      one weight of symbol 0, 8 bits consumed; flag overrun
-offsets not increasing, offset[0] not 0,   every chunk is taken as 0 words and the payload is
-or last offset past L                      dropped; weights are decoded from zero bits; flag offsets
+an offset below the one before it,         every chunk is taken as 0 words and the payload is
+offset[0] not 0, or last offset past L     dropped; weights are decoded from zero bits; flag offsets
 chunk reads past its words                 bits read as 0; flag overrun
 chunk of 0 words                           legal if it has no pair; otherwise as above
 payload words left at the end of a block   dropped; flag length
@@ -238,13 +239,14 @@ Where requests meet
   when the status output is free; beats behind it wait only if an answer is
   still pending. Answers keep the order of their packets.
 * BIST start. The run is accepted only if every destination is idle, that is,
-  every header sent so far has had its whole payload sent. It is otherwise
-  refused with status type 8'h03, and the stream goes on. An accepted BIST
+  its latest header had ``last``, and all of its payload has been sent. It is
+  otherwise refused with status type 8'h03, and the stream goes on. An accepted BIST
   start drops ``west_in_ready`` in the next cycle. The run begins when every
   header slot and trunk station is empty and every partition has finished its
   blocks, runs March C- on all macros at once, sends the result packet and
   raises ``west_in_ready`` again. Every table is invalid after the run, and the
-  next block needs its header again, as after reset.
+  next block needs its header again, as after reset. The error flags are
+  kept.
 * East back-pressure. A partition whose output is held stops decoding when its
   queues are full. Its input then stops taking payload, its credits run out
   and the input stream stops at the next beat for it (head-of-line). Headers
@@ -254,10 +256,26 @@ Reset
 -----
 
 ``rst_n`` is asserted asynchronously and synchronized to ``clk``. Every
-register uses a synchronous reset. While the synchronized reset is asserted,
-and for the fan-out cycles after, every valid output is 0 and
-``west_in_ready`` is 0, so no port accepts a transfer while the logic behind
-it is in reset.
+register uses a synchronous reset. Count the rising edges of ``clk`` after
+``rst_n`` falls as 1, 2, 3 and so on. The top's units sample the reset from
+edge 4 and the partitions from edge 5 (edges 2 and 3 in ``test_mode``, where
+the synchronizer is bypassed). Each port is 0 at every edge at which the logic
+behind it samples the reset, so no transfer completes there:
+
+=================  ====================  =====================
+Port               0 from edge, func     0 from edge, test mode
+=================  ====================  =====================
+``west_in_ready``  4                     2
+``west_st_valid``  4                     2
+``east_valid``     5                     3
+=================  ====================  =====================
+
+Counted from the edges after ``rst_n`` rises, the top's units sample the
+reset for the last time at edge 3 and the partitions at edge 4 (edges 1 and 2
+in ``test_mode``), and the ports stay 0 up to those edges. A beat taken
+before the reset reached its logic is lost, and a status packet whose first
+beat was taken before then may lose its second beat, so a receiver must drop
+what it holds of an unfinished packet when it is reset.
 
 =================================================  =======
 Item                                               cycles

@@ -53,7 +53,7 @@ Unit                          Function
 ``wdec_config``               configuration decoder, status answers
 ``wdec_status``               two beat registers on ``west_st``
 ``wdec_bist_seq``             March C- sequencer for all macros at once, result collection
-``wdec_reset``                reset synchronizer (``wdec_sync``) and registered fan-out
+``wdec_reset``                reset synchronizer (``wdec_sync``), registered fan-out and port gate copies
 ============================  ===================================================
 
 Input buffer
@@ -61,8 +61,8 @@ Input buffer
 
 The west input has a buffer of two entries, written in turn. An accepted beat
 is registered in the free entry, and the dispatcher reads the older entry.
-``west_in_ready`` is registered and is 1 when an entry will be free in the
-next cycle, so a beat can pass every cycle. A beat whose bits 255:252 are
+``west_in_ready`` comes from a register, gated by reset (see Reset), and is 1
+when an entry will be free in the next cycle, so a beat can pass every cycle. A beat whose bits 255:252 are
 4'h2 and bits 247:240 are 8'h02 may be a BIST start, so ``west_in_ready``
 falls in the next cycle and stays 0 until the dispatcher has classified the
 beat. A payload beat with these bits therefore costs a few idle cycles, a
@@ -90,6 +90,9 @@ payload beat count ``ceil(L/8)`` comes from the first beat. A block with
 kind 4'h1 opens a header, kind 4'h2 is a configuration packet and every other
 kind is dropped with the flag kind. A header whose channel modulo 8 differs
 from its destination raises the flag channel and goes to its destination.
+The dispatcher raises channel with the header's first beat and kind with the
+beat that it drops, so a read status reports them for every beat ahead of it
+in the stream.
 
 Each partition has one header slot of two beats. Both beats are written into
 the slot, and the header is released as two consecutive ``in_`` beats with
@@ -155,11 +158,16 @@ flags of its own, and a read status answers with these flags, the pulses
 arriving in that cycle and the top's channel and kind flags, and clears them
 in the same cycle. An error is therefore never lost or reported twice. A
 partition's errors reach the decoder two cycles after the partition raises
-them, so a read status sees every error of the blocks ahead of it once the
-stream before it has drained.
+them. A partition raises a block's flags before the block's last east beat,
+so a read status that enters the west port 64 cycles or more after that beat
+has been taken reports every error of the block. A block with no weights
+raises its flags only when its header enters the partition, which is after
+the table of the block before it is built, so its errors are sure to be in
+such a read once the next block with weights on that destination has sent
+its last east beat.
 
-A BIST start is accepted when every destination is idle (no header waits
-for its payload and no header is half sent). Otherwise it is refused with
+A BIST start is accepted when every destination is idle, that is, its
+latest header had ``last`` and all of its payload has been sent. Otherwise it is refused with
 type 8'h03 and the stream goes on at once.
 
 BIST sequencer
@@ -181,8 +189,13 @@ Reset
 
 ``rst_n`` passes the two-flop synchronizer (bypassed in ``test_mode``) and
 then one register for each top unit and one for each partition, which
-registers it again. The top's logic leaves reset three cycles after
-``rst_n`` rises and ``west_in_ready`` rises one cycle later.
+registers it again. ``west_in_ready``, ``west_st_valid`` and ``east_valid``
+are each gated by a copy of the reset register of the unit behind them
+(``wdec_reset`` gives the west input and the status output one each, and
+each partition keeps one beside its own), so a port is 0 in every cycle in
+which its unit's registers sample the reset. The top's logic leaves reset
+three cycles after ``rst_n`` rises and ``west_in_ready`` rises one cycle
+later.
 
 Partition
 ---------
@@ -306,9 +319,30 @@ pairs are completed by the read, and either the chunk owes no word or the
 cumulative length is at most the buffer's fill. A window that matches no code
 gives one symbol 0 of 8 bits. It is used once 8 bits are present or the chunk
 owes no word, and it raises overrun. Reading past the chunk's words also
-raises overrun. A block whose offsets are bad raises the offsets flag alone,
-so its overrun and length findings are dropped. The codebook of the pair's
+raises overrun. In a block whose offsets are bad, the offsets flag takes the
+place of the block's overrun and length flags, and a bad code is still
+flagged. The codebook of the pair's
 block expands the pair at the queue head for the packer.
+
+One read a cycle is the lane's issue rate, not a retire rate. A read takes at
+most four symbols and at most 8 bits, and a read whose context is waiting for
+a word retires no symbol. The bench measures one block of 16,384 weights
+whose codes all have one length L, with its table built, its payload waiting
+and ``east_ready`` at 1 (``one_length`` in the workload run, runs ps08 and
+pd03):
+
+==========================  =====  =====  =====  =====  =====  =====  =====  =====
+L (bits)                    1      2      3      4      5      6      7      8
+==========================  =====  =====  =====  =====  =====  =====  =====  =====
+weights a lane a cycle, 4   4.000  4.000  2.001  2.001  1.001  0.963  0.945  0.865
+lanes
+weights a lane a cycle, 2   4.000  4.000  2.001  2.001  1.001  0.980  0.970  0.924
+lanes
+==========================  =====  =====  =====  =====  =====  =====  =====  =====
+
+Codes of 1 to 5 bits retire at least one lookup a lane a cycle. Codes of 6 to
+8 bits retire one symbol a read and fall short of one a cycle, since some
+reads find their context waiting for a word.
 
 A context leaves its block when its last symbols have been decoded and it owes
 no word, and starts the next block in the same cycle if that block's header is
@@ -624,7 +658,7 @@ strip. That wire, buffered, and the station's clock-to-output take about
 180 ps at SS, and the rest of the 400 ps is left for the skew between the
 top's registers and the partitions' until the clock tree is built. The
 returns run the same way to the next station up. The east ports add 60 ps for
-the top's port buffer and the 5.4 um of the east strip to the top's 320 ps.
+the top's port buffer and the 4.32 um of the east strip to the top's 320 ps.
 In ``shift`` the north edge's 2 ns budget gains 300 ps for the wire from the
 north edge along the west strip to the farthest partition.
 
@@ -832,7 +866,7 @@ refill test                   made by every chunk before every round, whether or
 ``need`` for round r          counts only the bits of the pairs of rounds 0 to r-1, also when the context has decoded further ahead
 overrun                       a code that ends past 32 times the chunk's word count, or a window with no code
 length                        the chunks have taken fewer than L words when the block ends
-offsets error                 offsets is the block's only flag: the decode from zero bits and the dropped payload raise neither overrun nor length
+offsets error                 the offsets flag takes the place of the block's overrun and length flags (the decode from zero bits and the dropped payload raise neither), and a bad code is still flagged
 ============================  ==================================================================
 
 Pair queue depth
@@ -887,8 +921,26 @@ partition; a sixth entry adds about 0.01 there. With the top, the testbench meas
 workload, and the largest gap at a block boundary is 2 cycles against 4 to 6
 inside the blocks.
 
-The legal code of 1-bit and 8-bit codes mixed 6 to 1 averages 2 bits a weight
-but pools only 2.36 symbols a read, and gives 1.91 weights a lane a cycle at
-Q = 4 in the model. This is a limit of the four-symbol lookup. The throughput target
-applies to the workload's distributions, and this code is listed as an
-exception.
+The throughput target holds for every block of at most 2 bits a weight, and
+the RTL misses it on the blocks below (the workload run's ``rates`` case,
+runs ps08 and pd03, with ``model/perf.py --rates`` at Q = 4 for the causes).
+Each figure is four blocks of 4,096 weights on one partition alone, the first
+table built before its payload, the payload waiting and ``east_ready`` at 1.
+
+==============================  ===========  ===========  ===========  ========================================
+Blocks                          bits a       4 lanes      2 lanes      cause
+                                weight
+==============================  ===========  ===========  ===========  ========================================
+one 1-bit code, fifteen 7-bit   2.0          2.263        2.441        mainly the four-symbol lookup: 2.52
+codes carrying a sixth of the                                          symbols a read (2.61 at two lanes), so
+weights                                                                the model stays under 2.5 at d = 0
+                                                                       (2.32, 2.47), and d = 1 costs 0.09 to
+                                                                       0.13 more
+one 1-bit code and 8-bit codes  2.0          1.865        2.082        the four-symbol lookup: 2.21 symbols a
+mixed 6 to 1                                                           read (2.30 at two lanes)
+peaked, symbol 8 at about 63%   1.94 to      2.496 to     2.690 to     at four lanes the refill delay: the
+and 5 to 8% spread over all     1.99         2.571, one   2.785        model gives 2.55 to 2.63 at d = 0 and
+16 symbols, ten sets                         set of ten                2.41 to 2.50 at d = 1
+                                             under 2.5
+==============================  ===========  ===========  ===========  ========================================
+
