@@ -795,6 +795,32 @@ packets, and every read status answer is 0.
 """, good)
 
 
+def case_mixed():
+    rng = random.Random(1018)
+    opcodes = [wm.OP_ECHO, wm.OP_READ_STATUS, 0x7E]
+    tag = 0x80
+    streams = {}
+    good = {}
+    for dest in range(8):
+        blocks = [make_block(rng, laplacian_symbols(rng, 512 << (dest + k) % 3), 8 * k + dest)
+                  for k in range(6)]
+        configs = []
+        for _ in range(len(blocks) + 1):
+            configs.append([wm.config_beat(opcodes[tag % len(opcodes)], tag, rng.getrandbits(232))])
+            tag += 1
+        streams[dest] = wm.with_configs(wm.destination_packets(blocks), configs)
+        good[dest] = blocks
+    items = wm.interleave(streams)
+    items.append(wm.barrier())
+    write_case("mixed", items, """
+Six blocks on every destination, N of 512, 1024 or 2048 at about 2 bits a
+weight, with a configuration packet (echo, read status or an unknown opcode) at
+every header position and after the last payload. The west input, the east
+outputs and the status output then carry traffic at once for most of the case,
+and the ``reset`` run resets the design at several points of it.
+""", good)
+
+
 def case_bist():
     rng = random.Random(1008)
     good = {dest: [] for dest in range(8)}
@@ -1152,6 +1178,7 @@ CASES = {
     "unbalanced": case_unbalanced,
     "errors": case_errors,
     "config": case_config,
+    "mixed": case_mixed,
     "bist": case_bist,
     "bist_refused": case_bist_refused,
     "bist_fault": case_bist_fault,
