@@ -104,7 +104,8 @@ watchdog                 no transfer at any port for 8,000 cycles, or a case lon
 
 Outputs are judged only from the first reset on, so a random or all-ones
 start state of a netlist does not count. ``scan_en`` and ``scan_in`` are held
-at 0, and ``test_mode`` too except in the last case of ``reset``.
+at 0, and ``test_mode`` too except in the last case of ``reset`` and its resets
+in test mode (Reset edges).
 
 Every case starts with ``rst_n`` low for 8 cycles, the minimum of
 :doc:`interface`. From the sixth rising edge of the reset on (two
@@ -143,11 +144,12 @@ Run                         Cases               Stimulus and checks beyond the c
                                                 read status; each block of N = 0 is followed by two more
                                                 blocks; then each partition error on all eight partitions at
                                                 once; configuration packets at every header position
-``+test=reset``             short, config       random inputs before any reset, then a reset; a reset
-                                                halfway through short and halfway through config, in
+``+test=reset``             short, config,      random inputs before any reset, then a reset; a reset
+                            short, mixed        halfway through short and halfway through config, in
                                                 mid-traffic with random ready; then the whole short case
                                                 with ``test_mode`` at 1 (synchronizer bypassed, every clock
-                                                gate on)
+                                                gate on); then eight resets at a random phase in mixed, each
+                                                port judged at every edge (Reset edges)
 ``+test=stalls +seed=N``    short, config,      short with east outputs 0, 2 and 6 held for 3000 cycles,
                             short               then random ready, and outputs 1, 5 and 7 held for 2500
                                                 cycles, then random; then config and short with a gap of 1
@@ -172,6 +174,87 @@ partition 0 does. The check fails at the first beat that differs. It catches
 changes that move a beat in one instance without changing its data, such as a
 context that takes fewer symbols a read or a word that is no longer taken
 ahead of its grant.
+
+Reset edges
+~~~~~~~~~~~
+
+The ``reset`` run ends with eight resets in mid-traffic on the ``mixed``
+case, four in func and then four with ``test_mode`` at 1, which is set while
+``rst_n`` is low. They check the rule of :doc:`interface` (Reset) that no port
+completes a transfer at a rising edge at which the logic behind it samples its
+reset. The same resets run alone as ``+test=reset_edges``.
+
+Before each reset the case is driven from its first item with
+``west_in_valid`` at 1 in every cycle, every ``east_ready`` at 1 and
+``west_st_ready`` at 1 in every third cycle, so that the status answers wait.
+From a west item drawn between 8 and half the case, the bench waits for a
+cycle in which ``west_in_ready`` is 1, the first beat of a status packet waits
+with ``west_st_ready`` at 0 and an east output holds a beat. The
+``east_ready`` of that output is held at 0 from that cycle until the reset
+ends. If no such cycle comes within 1,000 cycles, the reset comes anyway and
+its line says so. ``rst_n`` then falls after the next rising edge, at a delay
+drawn from the seed between 1 ps and one period less 1 ps, stays low for at
+least 8 periods and rises at another such delay.
+
+Edges are counted from each change of ``rst_n``, and edge 1 is the first
+rising edge after it. Each port must be 0 at every edge of its window, from
+the first edge at which the unit behind it samples the reset after the fall to
+the last one after the rise:
+
+=====================================  ==============================  ==============================
+Port                                   func                            ``test_mode``
+=====================================  ==============================  ==============================
+``west_in_ready``, ``west_st_valid``   edge 4 after the fall to edge   edge 2 after the fall to edge
+                                       3 after the rise                1 after the rise
+``east_valid``, every bit              edge 5 to edge 4                edge 3 to edge 2
+=====================================  ==============================  ==============================
+
+A port that is not 0 in its window is printed with the reset, the edge, the
+mode and whether a transfer took place. Each reset also prints the first edge
+after the fall at which ``west_in_ready``, ``west_st_valid`` and the held
+``east_valid`` were 0. After the last reset the run fails with the first such
+port (``BENCH FAIL reset edges``) and the count of them, so that one run shows
+every port that stays open. It also fails unless, in each mode, some reset had
+each of these three ports at 1 at the edge just before its window, so that the
+rule is tried where it starts to apply. The beats taken before each reset, and
+the whole case after the last one, are checked as in every run.
+
+The check that the ports were at 1 before their window was seen to fail on a
+scratch copy of the bench that resets at west item 8 without waiting, before any table is built, so that no east
+output holds a beat. That run ended with ``BENCH FAIL reset edges: no reset in
+func had west_in_ready at 1 at the edge before it must be 0``.
+
+On the current RTL every reset of the ``reset`` run found a transfer due on
+every port, at both lane counts. The first edges at 0 over the four resets of
+each mode were:
+
+=====================  ==========  ==========  ===============  ===============
+Port                   func, 4     func, 2     test_mode, 4     test_mode, 2
+=====================  ==========  ==========  ===============  ===============
+``west_in_ready``      2 to 4      3 to 4      2                1 to 2
+``west_st_valid``      4           4           2                2
+held ``east_valid``    5           5           3                3
+=====================  ==========  ==========  ===============  ===============
+
+Where ``west_in_ready`` was 0 before its window, the input had stopped by
+itself before the reset reached it. Run alone, ``reset_edges`` gives the same
+figures but at two lanes in func, where ``west_in_ready`` was first 0 at edge 4
+in every reset.
+
+With the six files of the RTL before the ports were gated (commit
+``63a56f3``), the ``reset`` run fails at both lane counts and flags every one
+of the eight resets. The held ``east_valid`` and ``west_st_valid`` are then
+first 0 one edge late (edges 6 and 5 in func, 4 and 3 in test mode), and so is
+``west_in_ready`` wherever the input was still open. The four-lane run ends
+with::
+
+    BENCH FAIL reset edges: reset 1: west_st_valid 1 at edge 4 after rst_n fell in func, a transfer, while the status unit samples its reset; it must be 0 from edge 4 (49 ports open in their window in 8 of 8 resets) (case mixed, cycle 10973)
+
+The planted fault ``open_ports`` of ``tests/faults/bench_faults.py`` drives
+the three ports from their registers alone, as the RTL did before each port
+was given its own copy of its unit's reset, and ``reset_edges`` must then fail
+at both lane counts. It fails with the same lines as the RTL of commit
+``63a56f3``.
 
 Memory faults
 ~~~~~~~~~~~~~
@@ -329,8 +412,9 @@ check-bench-faults``) show that the rule fails when the table swap is held
 back. The script copies the RTL under ``build/bench_faults/``, plants one
 change, and runs ``workload`` and ``latency`` through the sign-off command's
 bench with a scratch configuration there. It passes only if the clean RTL
-passes both runs at both lane counts and every fault fails with the bubble
-message.
+passes every run at both lane counts and every fault fails with its message.
+The script also holds the fault ``open_ports`` of the reset ports, with the run
+``reset_edges`` (Reset edges).
 
 =====================  ==========================================================  ==========
 Fault                  Change                                                      Lanes

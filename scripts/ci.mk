@@ -55,8 +55,9 @@ ci.formal = $(MAKE) --no-print-directory check-formal
 ci.formal-builder = $(MAKE) --no-print-directory check-formal-builder
 ci-formal-builder: | ci-formal
 
-# the bench's bubble check against a context and a table-ready flag held back; 16 minutes of
-# four threads, so it stands outside ci and runs as make ci-bench-faults
+# the bench's bubble check against a context and a table-ready flag held back (16 minutes of
+# four threads), and its reset check against ports left open (two more builds of the bench),
+# so it stands outside ci and runs as make ci-bench-faults
 ci.bench-faults = $(MAKE) --no-print-directory check-bench-faults
 
 # hand-off constraints against the project's, on the hand-off views

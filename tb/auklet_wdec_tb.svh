@@ -13,6 +13,18 @@
   localparam int RESET_CLEAR_CYCLES = 6;
   localparam int READY_AFTER_RESET = 8;
 
+  // edges after rst_n falls at which the top units and the partitions first sample the reset,
+  // and edges after it rises at which they sample it for the last time; test_mode bypasses
+  // the synchronizer's two stages
+  localparam int TOP_FIRST_EDGE = 4;
+  localparam int TOP_LAST_EDGE = 3;
+  localparam int BYPASS_EDGES = 2;
+
+  // phased resets, EDGE_RESETS in each mode
+  localparam int EDGE_RESETS = 4;
+  localparam int EDGE_WAIT = 1000;
+  localparam int EDGE_PORTS = 2 + 8;
+
   // header latency: the trunk path of the specification (header, first beat to
   // first header beat); decode latency: table-ready flag to first east beat of the table
   // case, whose first beat waits on three chunks of four reads at two lanes
@@ -45,6 +57,7 @@
   localparam int READY_FULL = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_HOLD = 2;
+  localparam int READY_EDGES = 3;
 
   logic clk;
   logic rst_n;
@@ -186,6 +199,25 @@
   bit quiet_required;
   logic [31:0] random_state;
   string test_name;
+  int period_ps;
+
+  // phased resets: sample counts at which rst_n was set to fall and to rise, the east output
+  // held, and what each port showed from the fall on
+  bit edge_armed;
+  int held_part;
+  int fall_base;
+  int rise_base;
+  logic edge_level;
+  int edge_delay_ps;
+  int first_zero [EDGE_PORTS];
+  int last_one [EDGE_PORTS];
+  bit port_failed [EDGE_PORTS];
+  string edge_failure;
+  int edge_failures;
+  int failed_resets;
+  bit open_seen [2][3];
+  int first_zero_low [2][3];
+  int first_zero_high [2][3];
 
   // memory fault of the macro model, if any, and the result packet it must give
   string fault_kind;
@@ -636,6 +668,23 @@
       last_progress = cycle_count;
   endtask
 
+  // at a falling edge the outputs already hold what the next rising edge takes. the reset
+  // comes where the input is open, the first beat of a status packet waits and an east
+  // output holds a beat, which is then held back
+  function automatic bit ports_open();
+    return west_in_ready === 1'b1 && west_st_valid === 1'b1 && west_st_ready === 1'b0 && status_count % 2 == 0 &&
+           east_valid !== 8'h00;
+  endfunction
+
+  task automatic choose_held();
+    int first;
+
+    first = next_random() % PARTS;
+    for (int i = 0; i < PARTS && held_part < 0; i++)
+      if (east_valid[(first + i) % PARTS] === 1'b1)
+        held_part = (first + i) % PARTS;
+  endtask
+
   task automatic choose_readies();
     int elapsed;
 
@@ -644,6 +693,13 @@
       for (int p = 0; p < PARTS; p++)
         east_ready[p] = chance(60);
       west_st_ready = chance(50);
+    end else if (ready_mode == READY_EDGES) begin
+      east_ready = 8'hff;
+      west_st_ready = cycle_count % 3 == 0;
+      if (edge_armed && held_part < 0 && ports_open())
+        choose_held();
+      if (held_part >= 0)
+        east_ready[held_part] = 1'b0;
     end else if (ready_mode == READY_HOLD) begin
       west_st_ready = 1'b1;
       if (elapsed < 3000)
@@ -1152,6 +1208,257 @@
     run_case("short");
   endtask
 
+  // rst_n takes the level delay_ps after the next rising edge. the main loop stands at a
+  // sample point, a quarter period before that edge
+  task automatic move_reset(logic level, int delay_ps);
+    edge_level = level;
+    edge_delay_ps = delay_ps;
+    fork
+      begin
+        @(posedge clk);
+        #(edge_delay_ps / 1000.0);
+        rst_n = edge_level;
+        drive_rst_n = edge_level;
+      end
+    join_none
+  endtask
+
+  // a reset with test_mode set to the mode while rst_n is low
+  task automatic mode_reset(bit mode);
+    case_active = 1'b0;
+    east_held = '0;
+    status_held = 1'b0;
+    held_part = -1;
+    drive_rst_n = 1'b0;
+    repeat (2) cycle();
+    test_mode = mode;
+    clear_tracking();
+    apply_reset();
+  endtask
+
+  // west beats back to back, up to the barrier that ends the case
+  task automatic edge_cycle();
+    if (current_item < west_lines && west_mem[current_item][263:260] == 4'h0)
+      present(current_item);
+    else
+      drive_valid = 1'b0;
+    cycle();
+    if (west_accepted)
+      current_item = current_item + 1;
+  endtask
+
+  function automatic string mode_name(bit mode);
+    return mode ? "test_mode" : "func";
+  endfunction
+
+  function automatic string edge_port(int port);
+    if (port == 0)
+      return "west_in_ready";
+    if (port == 1)
+      return "west_st_valid";
+    return $sformatf("east_valid[%0d]", port - 2);
+  endfunction
+
+  function automatic string edge_unit(int port);
+    if (port == 0)
+      return "the west input";
+    if (port == 1)
+      return "the status unit";
+    return $sformatf("partition %0d", port - 2);
+  endfunction
+
+  // one sample: the value that the coming rising edge takes
+  task automatic judge_edges(int number, bit mode);
+    int fall_edge;
+    int rise_edge;
+    int first_closed;
+    int last_closed;
+    logic value;
+    logic other;
+    string message;
+    string side;
+    string bound;
+    string taken;
+
+    fall_edge = cycle_count - fall_base;
+    side = rise_base < 0 ? "fell" : "rose";
+    bound = rise_base < 0 ? "from" : "up to";
+    rise_edge = rise_base < 0 ? 0 : cycle_count - rise_base;
+    for (int port = 0; port < EDGE_PORTS; port++) begin
+      if (port == 0) begin
+        value = west_in_ready;
+        other = west_in_valid;
+      end else if (port == 1) begin
+        value = west_st_valid;
+        other = west_st_ready;
+      end else begin
+        value = east_valid[port - 2];
+        other = east_ready[port - 2];
+      end
+      first_closed = TOP_FIRST_EDGE - (mode ? BYPASS_EDGES : 0) + (port >= 2);
+      last_closed = TOP_LAST_EDGE - (mode ? BYPASS_EDGES : 0) + (port >= 2);
+
+      if (rise_edge == 0) begin
+        if (value === 1'b0 && first_zero[port] < 0)
+          first_zero[port] = fall_edge;
+        if (value !== 1'b0)
+          last_one[port] = fall_edge;
+      end
+      if (fall_edge == first_closed - 1 && value === 1'b1 && (port < 2 || port - 2 == held_part))
+        open_seen[mode][port < 2 ? port : 2] = 1'b1;
+
+      if (fall_edge >= first_closed && rise_edge <= last_closed && value !== 1'b0 && !port_failed[port]) begin
+        taken = value === 1'b1 && other === 1'b1 ? ", a transfer" : "";
+        message = $sformatf("%s %b at edge %0d after rst_n %s in %s%s, while %s samples its reset; it must be 0 %s edge %0d",
+                            edge_port(port), value, rise_edge == 0 ? fall_edge : rise_edge, side, mode_name(mode),
+                            taken, edge_unit(port), bound, rise_edge == 0 ? first_closed : last_closed);
+        $display("reset %0d: %s", number, message);
+        if (edge_failure == "")
+          edge_failure = $sformatf("reset %0d: %s", number, message);
+        edge_failures = edge_failures + 1;
+        port_failed[port] = 1'b1;
+      end
+    end
+  endtask
+
+  // one reset at a random phase in mid-traffic, judged at every edge until every unit has
+  // sampled it for the last time. a port found open is reported after the last reset, so
+  // that a run shows every port that fails
+  task automatic edge_reset(int number);
+    bit mode;
+    int start;
+    int waited;
+    bit busy;
+    int fall_delay;
+    int rise_delay;
+    int rise_after;
+    int held;
+    int port;
+    int failed;
+    string name;
+    string state;
+
+    mode = test_mode;
+    name = mode_name(mode);
+    state = "a transfer due on every port";
+
+    // wait for a transfer due on every port, or else hold an east output that has beats to come
+    start = current_item;
+    held_part = -1;
+    edge_armed = 1'b1;
+    waited = 0;
+    while (held_part < 0 && waited < EDGE_WAIT) begin
+      edge_cycle();
+      waited = waited + 1;
+    end
+    edge_armed = 1'b0;
+    busy = held_part >= 0;
+    if (!busy) begin
+      state = "NOT every port busy";
+      held = next_random() % PARTS;
+      for (int i = 0; i < PARTS && held_part < 0; i++)
+        if (east_count[(held + i) % PARTS] < east_total[(held + i) % PARTS])
+          held_part = (held + i) % PARTS;
+      if (held_part < 0)
+        held_part = held;
+    end
+
+    // rst_n stays low for at least RESET_CYCLES periods
+    fall_delay = 1 + next_random() % (period_ps - 1);
+    rise_delay = 1 + next_random() % (period_ps - 1);
+    rise_after = RESET_CYCLES + (rise_delay < fall_delay ? 1 : 0);
+    $display("reset %0d in %s at west item %0d of %0d, %0d cycles after item %0d: east output %0d held, %s; rst_n falls %0d ps after a rising edge",
+             number, name, current_item, west_lines, waited, start, held_part, state, fall_delay);
+
+    for (int i = 0; i < EDGE_PORTS; i++) begin
+      first_zero[i] = -1;
+      last_one[i] = 0;
+      port_failed[i] = 1'b0;
+    end
+    failed = edge_failures;
+    fall_base = cycle_count;
+    rise_base = -1;
+    move_reset(1'b0, fall_delay);
+    case_active = 1'b0;
+    east_held = '0;
+    status_held = 1'b0;
+
+    // the beat offered at the first closed edge is the first of the case again
+    while (rise_base < 0 || cycle_count - rise_base < TOP_LAST_EDGE - (mode ? BYPASS_EDGES : 0) + 1) begin
+      edge_cycle();
+      judge_edges(number, mode);
+      if (cycle_count - fall_base == TOP_FIRST_EDGE - (mode ? BYPASS_EDGES : 0) - 1)
+        clear_tracking();
+      if (rise_base < 0 && cycle_count - fall_base == rise_after) begin
+        rise_base = cycle_count;
+        move_reset(1'b1, rise_delay);
+      end
+    end
+
+    port = 2 + held_part;
+    $display("reset %0d in %s: first edge at 0 after rst_n fell: west_in_ready %0d, west_st_valid %0d, east_valid[%0d] %0d (last at 1: %0d, %0d, %0d); rst_n rose %0d ps after a rising edge",
+             number, name, first_zero[0], first_zero[1], held_part, first_zero[port], last_one[0], last_one[1], last_one[port],
+             rise_delay);
+    if (busy)
+      for (int i = 0; i < 3; i++) begin
+        port = i < 2 ? i : 2 + held_part;
+        if (first_zero_low[mode][i] < 0 || first_zero[port] < first_zero_low[mode][i])
+          first_zero_low[mode][i] = first_zero[port];
+        if (first_zero[port] > first_zero_high[mode][i])
+          first_zero_high[mode][i] = first_zero[port];
+      end
+    if (edge_failures > failed)
+      failed_resets = failed_resets + 1;
+    held_part = -1;
+    case_active = 1'b1;
+  endtask
+
+  // resets at random phases and traffic points, in func and then in test_mode, then the
+  // whole case after the last of them
+  task automatic run_reset_edges();
+    int point;
+    string port_name;
+
+    ready_mode = READY_EDGES;
+    for (int m = 0; m < 2; m++)
+      for (int i = 0; i < 3; i++) begin
+        open_seen[m][i] = 1'b0;
+        first_zero_low[m][i] = -1;
+        first_zero_high[m][i] = -1;
+      end
+    edge_failure = "";
+    edge_failures = 0;
+    failed_resets = 0;
+    load_case("mixed");
+    mode_reset(1'b0);
+    check_pins_present();
+    for (int number = 1; number <= 2 * EDGE_RESETS; number++) begin
+      if (number == EDGE_RESETS + 1)
+        mode_reset(1'b1);
+      point = 8 + next_random() % (west_lines / 2);
+      drive_case(point);
+      edge_reset(number);
+    end
+    for (int m = 0; m < 2; m++)
+      for (int i = 0; i < 3; i++) begin
+        port_name = i < 2 ? edge_port(i) : "the held east_valid";
+        $display("reset edges in %s: first edge at 0 of %s %0d to %0d", mode_name(m), port_name,
+                 first_zero_low[m][i], first_zero_high[m][i]);
+      end
+    if (edge_failures > 0)
+      fail($sformatf("reset edges: %s (%0d ports open in their window in %0d of %0d resets)",
+                     edge_failure, edge_failures, failed_resets, 2 * EDGE_RESETS));
+    for (int m = 0; m < 2; m++)
+      for (int i = 0; i < 3; i++) begin
+        port_name = i < 2 ? edge_port(i) : "the held east_valid";
+        if (!open_seen[m][i])
+          fail($sformatf("reset edges: no reset in %s had %s at 1 at the edge before it must be 0, so the rule was not put to the test",
+                         mode_name(m), port_name));
+      end
+    drive_case(-1);
+    finish_case();
+  endtask
+
   task automatic cut_case(string name);
     load_case(name);
     clear_tracking();
@@ -1202,6 +1509,11 @@
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
     sample_ns = $rtoi(period_ns * 250.0) / 1000.0;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    edge_armed = 1'b0;
+    held_part = -1;
+    fall_base = -1;
+    rise_base = -1;
 
     seed = 1;
     if (!$value$plusargs("seed=%d", seed))
@@ -1266,6 +1578,10 @@
       "reset": begin
         ready_mode = READY_RANDOM;
         run_reset();
+        run_reset_edges();
+      end
+      "reset_edges": begin
+        run_reset_edges();
       end
       "stalls": begin
         ready_mode = READY_HOLD;

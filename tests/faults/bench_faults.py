@@ -10,7 +10,9 @@ ROOT = Path(__file__).resolve().parents[2]
 SCRATCH = ROOT / "build" / "bench_faults"
 LEVELS = {2: "auklet_wdec_l2", 4: "auklet_wdec"}
 RUNS = ["+test=workload", "+test=latency"]
+EDGE_RUNS = ["+test=reset_edges"]
 BUBBLE = "BENCH FAIL decode bubble"
+EDGES = "BENCH FAIL reset edges"
 
 # a context that waits after it enters a block before its first read of the new table
 SETTLE = """    reg [1:0] settle;
@@ -63,11 +65,21 @@ def late_ready(cycles):
     ]
 
 
+# the ports as their registers alone drive them, open up to the edge at which their unit is reset
+def open_ports():
+    return [
+        ("wdec_west_in.v", "    assign west_in_ready = ready_q & port_rst_n;", "    assign west_in_ready = ready_q;"),
+        ("wdec_status.v", "    assign west_st_valid = out_valid & port_rst_n;", "    assign west_st_valid = out_valid;"),
+        ("wdec_packer.v", "    assign out_valid = head_valid & ~port_reset;", "    assign out_valid = head_valid;"),
+    ]
+
+
 FAULTS = {
-    "clean": (lambda: [], (2, 4)),
-    "context_wait_2": (lambda: context_wait(2), (2, 4)),
-    "context_wait_3": (lambda: context_wait(3), (2, 4)),
-    "late_ready_24": (lambda: late_ready(24), (2,)),
+    "clean": (lambda: [], (2, 4), RUNS + EDGE_RUNS, None),
+    "context_wait_2": (lambda: context_wait(2), (2, 4), RUNS, BUBBLE),
+    "context_wait_3": (lambda: context_wait(3), (2, 4), RUNS, BUBBLE),
+    "late_ready_24": (lambda: late_ready(24), (2,), RUNS, BUBBLE),
+    "open_ports": (open_ports, (2, 4), EDGE_RUNS, EDGES),
 }
 
 
@@ -95,6 +107,8 @@ def run_level(name, lanes, changes, runs):
     level = LEVELS[lanes]
     design = json.loads((ROOT / "designs" / f"{level}.json").read_text())
     design["files"] = [relative(rtl / Path(f).name) if f.startswith("rtl/") else f for f in design["files"]]
+    design["bench"]["files"] = [relative(rtl / Path(f).name) if f.startswith("rtl/") else f
+                                for f in design["bench"]["files"]]
     design["inc"] = [relative(rtl)]
     design["bench"]["inc"] = [relative(rtl)]
     design["bench"]["plusargs"] = runs
@@ -119,22 +133,22 @@ def run_level(name, lanes, changes, runs):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="planted faults that hold the table swap back, run through the bench")
+    parser = argparse.ArgumentParser(description="planted faults of the table swap and the reset ports, run through the bench")
     parser.add_argument("faults", nargs="*", help="faults to run (default: all)")
     parser.add_argument("--lanes", type=int, choices=(2, 4), help="one lane count only")
     args = parser.parse_args()
 
     failed = False
     for name in args.faults or FAULTS:
-        make, lane_counts = FAULTS[name]
+        make, lane_counts, runs, message = FAULTS[name]
         for lanes in lane_counts:
             if args.lanes and lanes != args.lanes:
                 continue
-            results = run_level(name, lanes, make(), RUNS)
-            if name == "clean":
+            results = run_level(name, lanes, make(), runs)
+            if message is None:
                 good = all(line == "BENCH PASS" for line in results.values())
             else:
-                good = any(line.startswith(BUBBLE) for line in results.values())
+                good = any(line.startswith(message) for line in results.values())
             failed = failed or not good
             for run, line in results.items():
                 print(f"{name:16s} LANES = {lanes}  {run:16s} {line}")
