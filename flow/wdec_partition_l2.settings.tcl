@@ -6,4 +6,4 @@ set die_width 229.392
 set west_strip 132.786
 set east_strip 9.882
 # the table builder fenced in the west strip, clear of the first macro wall
-set builder_fence {60.000 96.000}
+set builder_fence {40.000 76.000}
