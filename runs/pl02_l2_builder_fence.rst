@@ -57,9 +57,17 @@ registers scattered).
 
 A fence against the first wall left the lanes' logic between their own
 macros but packed the builder's wiring against the wall, which then
-overflowed. At 60 to 96 um the lanes' front ends sit between the fence and the
-first wall and the rest of each lane between the other lane's macros, and
-global routing ended with no gcell edge short of tracks and the best setup
-after hold repair. That fence is the partition's setting
-(``flow/wdec_partition_l2.settings.tcl``). The release sets no fence, and its
-layout does not depend on this change.
+overflowed. At 60 to 96 um global routing ended with no gcell edge short of
+tracks and the best setup after hold repair, but 1,919 tracks over 115% at
+the first wall, and the detailed route stopped with 135 violations there
+(116 shorts on M6, all between x = 130 and 150 um)::
+
+    [WARNING DRT-9910] 136 violations are left after 9 rounds; this call does not close the route.
+
+At 40 to 76 um the lanes' front ends sit between the fence and the first wall.
+Global routing crowded that wall far less (535 tracks over 115%), the
+detailed route ended with no violation in about a minute, and after the ECO
+stage the flow gives setup +19.1 ps at SS and hold +7.5 ps at FF. That fence
+is the partition's setting (``flow/wdec_partition_l2.settings.tcl``, commit
+``c0141a5``). The release sets no fence, and its layout does not depend on
+this change.

@@ -70,4 +70,4 @@ cs05,2026-12-27,both (release),make signoff SIGNOFF_RUN=--release on a clean clo
 cs06,2026-12-27,both (derivative),make signoff PRODUCT=l2 SIGNOFF_RUN=--release on the clean clone of cs05 (every step passes in 65 min; SIGNOFF PASS: 29 and 30 passed with the release bars; layouts byte for byte those of cs04),+29.4 and +52.8,0,+8.4 and +10.8,0,0,9910 and 106308 (die),4749577 then c60eb75
 rt01,2026-12-27,auklet_wdec,bench +test=rates through scripts/bench_rates.py (BENCH PASS; rate figures in doc/verification.rst),,,,,,,759fd82
 rt02,2026-12-27,auklet_wdec_l2,bench +test=rates through scripts/bench_rates.py (BENCH PASS; rate figures in doc/verification.rst),,,,,,,759fd82
-pl02,2026-12-27,wdec_partition_l2,global route with the builder fenced at 60 to 96 um (no gcell edge short of tracks; four placements compared in runs/pl02_l2_builder_fence.rst),+15.2,,+5.3,0,,,c566c35
+pl02,2026-12-27,wdec_partition_l2,flow with the builder fenced (60 to 96 um: global route clean but 135 router violations; 40 to 76 um: routed with no violation; runs/pl02_l2_builder_fence.rst),+19.1,0,+7.5,0,0,,c0141a5
