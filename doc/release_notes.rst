@@ -1,6 +1,87 @@
 Release notes
 =============
 
+Since release 1.1
+-----------------
+
+These changes follow release 1.1 (commit ``63a56f3``) and are not yet a
+release. They change the RTL, the constraints and the layouts of both
+products, and CI.
+
+* **Ports in reset.** The west input, the status output and the east
+  outputs kept transferring at the edge at which the logic behind them
+  sampled its reset (``west_in_ready`` and ``west_st_valid`` up to edge 4
+  after ``rst_n`` fell, ``east_valid`` up to edge 5, edges 2 and 3 in test
+  mode), and a beat taken there was lost. Each port is now gated by a copy
+  of the reset register of its unit, so it is 0 from edge 4 (top) and edge 5
+  (partition), and from edges 2 and 3 in test mode. :doc:`interface`
+  (Reset) gives the edges. The bench's ``reset`` run judges every port at
+  every edge of eight resets at a random phase in mid-traffic, fails on the
+  RTL of release 1.1 at both lane counts and passes now.
+* **scan_en in shift.** The constraints held ``scan_en`` at 1 in shift, so
+  its 2 ns budget timed no path. Shift now holds only ``test_mode``, and
+  ``scan_en`` is timed to every scan enable pin at both levels of both
+  products and met (ps08, ts07, pd03, td03).
+* **Throughput target.** The specification had narrowed the target to the
+  workload's distributions. The bench now measures the blocks where it is
+  at risk, and :doc:`spec` (Pair queue depth) lists each miss with its
+  figure at both lane counts and its cause, and (Context) the rates of codes
+  of one length against one lookup a lane a cycle.
+* **CI.** ``make ci-l2`` now takes both derivative levels through the finish
+  and runs the layout checks, the floorplan check and the equivalence check
+  on them, as ``make ci`` does for the release.
+* **Derivative floorplan.** With the new RTL the two-lane partition
+  overflowed at global routing across the macro walls. Its table builder is
+  now fenced in the west strip (run pl02). The outline is unchanged.
+* Ten sentences of the specification and the interface that were false or
+  left a reader to guess were corrected.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` ran every step for both products on the layouts of
+commit ``c0141a5`` (runs cs07 and cs08), with record runs of the sign-off
+command. Every own check passes but the derivative's partition drop in the
+BIST workload (Open items):
+
+======================  ========  ===================  =====================================
+Level                   Run       Verdict              Checks
+======================  ========  ===================  =====================================
+``wdec_partition``      ps08      SIGNOFF PASS         28 passed, 6 not applicable
+``auklet_wdec``         ts07      SIGNOFF PASS         29 passed, 5 not applicable
+``wdec_partition_l2``   pd03      SIGNOFF PASS         28 passed, 6 not applicable
+``auklet_wdec_l2``      td03      SIGNOFF PASS         29 passed, 5 not applicable
+======================  ========  ===================  =====================================
+
+The scan maps (``doc/scan_map.rst``, ``doc/scan_map_l2.rst``) were written
+again for the new chains. ``.ci/run`` on a clean clone of ``c2910d2`` passed every part with exit 0
+(run ci11), in 186 minutes on a machine that also carried both sign-offs.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` is empty. These stay open or are new:
+
+* The bench's rate cases show three kinds of block of at most 2 bits a
+  weight under 2.5 weights a lane a cycle at four lanes and two at two
+  lanes, and codes of 6 to 8 bits under one lookup a lane a cycle. Each is
+  listed in :doc:`spec` with its cause.
+* The derivative's partition misses its 1% static drop in BIST (1.42% on
+  VDD) at the root buffer of lane 1's gated clock, which the builder fence
+  moved to a row end beside a macro. Its functional drop and the top's pass.
+* The functional power and drop figures average over the whole bench run
+  ``workload``, which now also holds the rate cases, so they lie below
+  those of the workload case alone (:doc:`integration`, Power).
+* Survivors of the command's draws are those of release 1.1 at every level
+  but the derivative's top, whose draw now holds mutant 8 at the site of the
+  release top's 9, which the same proof covers. The report branch at
+  ``wdec_context.v`` line 473 stays counted as uncovered.
+* The hand-off constraints of both products fit their present layouts only.
+* ``LANES`` of 3, 5 and 6 are not built.
+* The bench runs in two states only, scan capture is timed only at the
+  shift clock, and no test patterns were produced. Only the static drop was
+  analysed.
+
 Release 1.1
 -----------
 

@@ -789,6 +789,12 @@ packer, and the two lanes share the rest at a pitch of 42.282 um. With the
 four-lane margins (1.08 um west and east, 0.54 um north and south) the
 partition's die is 229.392 x 43.200 um.
 
+That wall leaves little to spare. With the port gates the placer centred the
+table builder, which writes every macro, on the walls and moved the lanes'
+logic west of them, and 653 nets had to cross the wall on 610 tracks (pl02).
+The builder is therefore fenced in the west strip between x = 40 and 76 um,
+and the lanes' logic takes the space between the fence and the macros.
+
 The top follows the four-lane rules. Eight partitions and seven channels of
 at most 2.4 um with 1.08 um margins need 364.56 um, and a die 1.25 times as
 tall as it is wide on the row and site grid is then 291.654 x 364.500 um

@@ -1032,21 +1032,22 @@ counts only the mutants that its own proofs settle.
 Results
 -------
 
-The latest results come from the release runs of the clean build cs05
-(release 1.1), with the default draw of mutants. The layout figures equal
-those of the whole sign-off runs ps07 (partition) and ts06 (top):
+The latest results come from the whole sign-off runs ps08 (partition) and
+ts07 (top) of ``make signoff`` in run cs07, with the default draw of
+mutants:
 
 ============================  ======  ================================================================
 Run                           Result  Figure or failure
 ============================  ======  ================================================================
-``workload``                  pass    ``weights_per_lane_cycle`` 2.599, no lookup lost at a boundary
+``workload``                  pass    ``weights_per_lane_cycle`` 2.599, no lookup lost at a boundary;
+                                      the rate figures of Rates of codes at risk
 ``latency``                   pass    ``west_east_cycles`` 14, the 160 east beats at the same cycles on
                                       every partition; ``table_ready_cycles`` 272; every beat of
                                       ``timing`` at its cycle (12 to 75 after the first payload beat)
 ``bist``                      pass    ``bist_cycles`` 2602, and a start refused with type 8'h03
 ``short``                     pass
 ``errors``                    pass
-``reset``                     pass
+``reset``                     pass    no port open in its window in eight resets (Reset edges)
 ``stalls +seed=1``            pass
 ``bist_fault``, five runs     pass    each result flags exactly the faulty macro, or all 64, after
                                       2,602 cycles
@@ -1055,8 +1056,8 @@ Run                           Result  Figure or failure
 ======================  ======================  ======================  ====
 Measure                 ``wdec_partition``      ``auklet_wdec``         Bar
 ======================  ======================  ======================  ====
-lines                   99.31% (724 of 729)     99.56% (1119 of 1124)   90%
-branches                99.69% (317 of 318)     99.80% (488 of 489)     90%
+lines                   99.32%                  99.56%                  90%
+branches                99.69%                  99.80%                  90%
 mutants, all            28 of 30                27 of 30                26
 mutants, control logic  15 of 20                18 of 20                14
 ======================  ======================  ======================  ====
@@ -1068,10 +1069,10 @@ same draws caught 27 of 30 (15 of 20 control) in the partition and 27 of 30
 sequencer's flush count stuck at 0, which left the result at its reset value
 of 0, as good macros give).
 
-The twelve runs together take about 5 seconds of simulation once the bench
+The twelve runs together take about 15 seconds of simulation once the bench
 is built. The sign-off command's gate-level check runs the same twelve runs
 on the synthesized and the final netlist of each level, from random and
-all-ones start states (runs ps07 and ts06 in ``runs/``).
+all-ones start states (runs ps08 and ts07 in ``runs/``).
 
 Two-lane derivative
 -------------------
@@ -1247,7 +1248,11 @@ beats, and the cases of ``latency`` and ``short`` above were added for them.
 With those cases the clean-clone run cs04 caught 28 and 18 at the
 partition and 29 and 17 at the top (the same two proved equivalent by the
 command). With the bench of release 1.1 the runs pd02 and td02 caught 28 and
-18 at the partition and 29 and 18 at the top. The table-read rule now catches
+18 at the partition and 29 and 18 at the top. With the present bench and
+RTL, pd03 catches the same 28 and 18. td03 catches 28 and 18, since its draw
+now holds mutant 8, the reset value of bit 1 of ``u_input.pending`` in
+``u_part4``. That is the site of the release top's mutant 9, in the same
+module with the same parameters, and the proof ``pending9`` covers it. The table-read rule now catches
 the partition's mutant 10 (an address bit of a table inverted at the macro
 pin), which the command had set aside, and the table-write rule the top's 98.
 The survivors left are the partition's 18, 24, 90 and 102 and the top's 24,

@@ -71,3 +71,10 @@ cs06,2026-12-27,both (derivative),make signoff PRODUCT=l2 SIGNOFF_RUN=--release 
 rt01,2026-12-27,auklet_wdec,bench +test=rates through scripts/bench_rates.py (BENCH PASS; rate figures in doc/verification.rst),,,,,,,759fd82
 rt02,2026-12-27,auklet_wdec_l2,bench +test=rates through scripts/bench_rates.py (BENCH PASS; rate figures in doc/verification.rst),,,,,,,759fd82
 pl02,2026-12-27,wdec_partition_l2,flow with the builder fenced (60 to 96 um: global route clean but 135 router violations; 40 to 76 um: routed with no violation; runs/pl02_l2_builder_fence.rst),+19.1,0,+7.5,0,0,,c0141a5
+ps08,2026-12-27,wdec_partition,whole sign-off with the port gates and scan_en timed in shift (SIGNOFF PASS: 28 passed; lock compared; goals met),+33.0,0,+9.0,0,0,14889 (die),c0141a5 layout; bench of c2910d2
+ts07,2026-12-27,auklet_wdec,whole sign-off with the port gates and scan_en timed in shift (SIGNOFF PASS: 29 passed; lock compared; goals met),+62.8,0,+13.8,0,0,144510 (die),c0141a5 layout; bench of c2910d2
+cs07,2026-12-27,both (release),make signoff SIGNOFF_CLEAN=0 (ps08 and ts07 pass; own checks pass once the scan map was written again; hand-off within 0.328 ps),+33.0 and +62.8,0,+9.0 and +13.8,0,0,14889 and 144510 (die),c0141a5 layout; c2910d2 tree
+pd03,2026-12-27,wdec_partition_l2,whole sign-off with the port gates and the builder fence (SIGNOFF PASS: 28 passed; lock compared; goals met),+25.5,0,+7.5,0,0,9910 (die),c0141a5 layout; bench of c2910d2
+td03,2026-12-27,auklet_wdec_l2,whole sign-off with the port gates and the builder fence (SIGNOFF PASS: 29 passed; lock compared; goals met; run again after an out-of-memory kill),+58.9,0,+10.6,0,0,106308 (die),c0141a5 layout; bench of c2910d2
+cs08,2026-12-27,both (derivative),make signoff PRODUCT=l2 SIGNOFF_CLEAN=0 (pd03 and td03 pass; check-ir-bist FAILS at the partition: 1.42% VDD in BIST; hand-off within 0.127 ps),+25.5 and +58.9,0,+7.5 and +10.6,0,0,9910 and 106308 (die),c0141a5 layout; c2910d2 tree
+ci11,2026-12-27,both,.ci/run on a clean clone (make ci ci-l2: every part passes with exit 0 in 186 min beside both sign-offs; the derivative's layout floorplan and equivalence checks among them),,,,,,,c2910d2

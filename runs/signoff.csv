@@ -38,24 +38,37 @@ auklet_wdec_l2,bench_boundary_cycles,282
 auklet_wdec_l2,bench_boundary_gap_excess,0
 auklet_wdec_l2,bench_boundary_lost_lookups,0
 auklet_wdec_l2,bench_boundary_table_slack,390
-auklet_wdec_l2,bench_cycles,6864
+auklet_wdec_l2,bench_cycles,101473
+auklet_wdec_l2,bench_rate_one_length_1,4
+auklet_wdec_l2,bench_rate_one_length_2,4
+auklet_wdec_l2,bench_rate_one_length_3,2.001
+auklet_wdec_l2,bench_rate_one_length_4,2.001
+auklet_wdec_l2,bench_rate_one_length_5,1.001
+auklet_wdec_l2,bench_rate_one_length_6,0.98
+auklet_wdec_l2,bench_rate_one_length_7,0.97
+auklet_wdec_l2,bench_rate_one_length_8,0.924
+auklet_wdec_l2,bench_rate_peaked_highest,2.785
+auklet_wdec_l2,bench_rate_peaked_lowest,2.69
+auklet_wdec_l2,bench_rate_peaked_sets_below_goal,0
+auklet_wdec_l2,bench_rate_six_to_one,2.082
+auklet_wdec_l2,bench_rate_skewed,2.441
 auklet_wdec_l2,bench_table_ready_cycles,272
 auklet_wdec_l2,bench_weights_per_lane_cycle,2.883
 auklet_wdec_l2,bench_weights_per_lane_cycle_channel,2.846
 auklet_wdec_l2,bench_west_east_cycles,17
-auklet_wdec_l2,cell_area_um2,4844.28
+auklet_wdec_l2,cell_area_um2,4868.44
 auklet_wdec_l2,core_area_um2,104895
 auklet_wdec_l2,die_area_um2,106308
 auklet_wdec_l2,excepted_endpoints,200
-auklet_wdec_l2,exceptions,8
-auklet_wdec_l2,hold_slack_ns,0.010847
+auklet_wdec_l2,exceptions,7
+auklet_wdec_l2,hold_slack_ns,0.010632
 auklet_wdec_l2,max_delays_ns,0.909
 auklet_wdec_l2,period_ns,0.909
-auklet_wdec_l2,power_mw,225.466
-auklet_wdec_l2,setup_slack_ns,0.052832
-auklet_wdec_l2,synth_cells,26216
-auklet_wdec_l2,timed_endpoints,53222
-auklet_wdec_l2,wire_length_um,302243
+auklet_wdec_l2,power_mw,186.248
+auklet_wdec_l2,setup_slack_ns,0.058859
+auklet_wdec_l2,synth_cells,26567
+auklet_wdec_l2,timed_endpoints,60449
+auklet_wdec_l2,wire_length_um,304613
 wdec_partition,bench_bist_cycles,2602
 wdec_partition,bench_boundary_gap_excess,0
 wdec_partition,bench_boundary_lost_lookups,0
