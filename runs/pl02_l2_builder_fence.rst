@@ -19,32 +19,32 @@ a placement that had little margin.
 The registers of the placed design, counted by x (the macros stand at
 133.9, 167.8, 176.1 and 210.1 um, each 8.36 um wide):
 
-===========  ===========  ============  ============  ============  ===========
-Placement    Builder      Lane 0        Lane 1        Overflow      Setup after
-             (of 1,099)   (of 664)      (of 664)      (gcell edges) hold repair
-===========  ===========  ============  ============  ============  ===========
-RTL of       323 in lane  all west of   475 west of   none          -74.9 ps
-``63a56f3``  0's space,   the first     the first
-             657 east of  wall          wall
-             the centre
-new RTL      359 in lane  all west of   509 west of   1,257         not reached
-             0's space,   the first     the first
-             697 east     wall          wall
-fence 96 to  all in the   386 between   401 between   432, at the   not reached
-132.8 um     fence        its macros    its macros    first wall
-fence 60 to  all in the   162 west of   186 west of   none          +15.2 ps
-96 um        fence        the first     the first
-                          wall, 421     wall, 415
-                          between lane  between lane
-                          1's macros    0's macros
-fence 40 to  all in the   184 west of   168 west of   none          -13.8 ps
-76 um        fence        the first     the first
-                          wall, 214     wall, 112
-                          between its   between lane
-                          macros, 261   0's macros,
-                          between lane  354 between
-                          1's           its own
-===========  ===========  ============  ============  ============  ===========
+====================  ===========  ============  ============  =============  ===========
+Placement             Builder      Lane 0        Lane 1        Overflow       Setup after
+                      (of 1,099)   (of 664)      (of 664)      (gcell edges)  hold repair
+====================  ===========  ============  ============  =============  ===========
+RTL of ``63a56f3``    323 in lane  all west of   475 west of   none           -74.9 ps
+                      0's space,   the first     the first
+                      657 east of  wall          wall
+                      the centre
+new RTL               359 in lane  all west of   509 west of   1,257          not reached
+                      0's space,   the first     the first
+                      697 east     wall          wall
+fence 96 to 132.8 um  all in the   386 between   401 between   432, at the    not reached
+                      fence        its macros    its macros    first wall
+fence 60 to 96 um     all in the   162 west of   186 west of   none           +15.2 ps
+                      fence        the first     the first
+                                   wall, 421     wall, 415
+                                   between lane  between lane
+                                   1's macros    0's macros
+fence 40 to 76 um     all in the   184 west of   168 west of   none           -13.8 ps
+                      fence        the first     the first
+                                   wall, 214     wall, 112
+                                   between its   between lane
+                                   macros, 261   0's macros,
+                                   between lane  354 between
+                                   1's           its own
+====================  ===========  ============  ============  =============  ===========
 
 The placer centred the builder, which writes every macro, on the walls
 between the lanes and moved the lanes' logic west of them, so the builder's
