@@ -331,14 +331,12 @@ whose codes all have one length L, with its table built, its payload waiting
 and ``east_ready`` at 1 (``one_length`` in the workload run, runs ps08 and
 pd03):
 
-==========================  =====  =====  =====  =====  =====  =====  =====  =====
-L (bits)                    1      2      3      4      5      6      7      8
-==========================  =====  =====  =====  =====  =====  =====  =====  =====
-weights a lane a cycle, 4   4.000  4.000  2.001  2.001  1.001  0.963  0.945  0.865
-lanes
-weights a lane a cycle, 2   4.000  4.000  2.001  2.001  1.001  0.980  0.970  0.924
-lanes
-==========================  =====  =====  =====  =====  =====  =====  =====  =====
+=========================================  =====  =====  =====  =====  =====  =====  =====  =====
+L (bits)                                   1      2      3      4      5      6      7      8
+=========================================  =====  =====  =====  =====  =====  =====  =====  =====
+weights a lane a cycle, ``LANES`` = 4      4.000  4.000  2.001  2.001  1.001  0.963  0.945  0.865
+weights a lane a cycle, ``LANES`` = 2      4.000  4.000  2.001  2.001  1.001  0.980  0.970  0.924
+=========================================  =====  =====  =====  =====  =====  =====  =====  =====
 
 Codes of 1 to 5 bits retire at least one lookup a lane a cycle. Codes of 6 to
 8 bits retire one symbol a read and fall short of one a cycle, since some
@@ -927,26 +925,38 @@ partition; a sixth entry adds about 0.01 there. With the top, the testbench meas
 workload, and the largest gap at a block boundary is 2 cycles against 4 to 6
 inside the blocks.
 
-The throughput target holds for every block of at most 2 bits a weight, and
-the RTL misses it on the blocks below (the workload run's ``rates`` case,
+The throughput target applies to every block of at most 2 bits a weight.
+The RTL misses it on the blocks below (the workload run's ``rates`` case,
 runs ps08 and pd03, with ``model/perf.py --rates`` at Q = 4 for the causes).
 Each figure is four blocks of 4,096 weights on one partition alone, the first
 table built before its payload, the payload waiting and ``east_ready`` at 1.
 
-==============================  ===========  ===========  ===========  ========================================
-Blocks                          bits a       4 lanes      2 lanes      cause
-                                weight
-==============================  ===========  ===========  ===========  ========================================
-one 1-bit code, fifteen 7-bit   2.0          2.263        2.441        mainly the four-symbol lookup: 2.52
-codes carrying a sixth of the                                          symbols a read (2.61 at two lanes), so
-weights                                                                the model stays under 2.5 at d = 0
-                                                                       (2.32, 2.47), and d = 1 costs 0.09 to
-                                                                       0.13 more
-one 1-bit code and 8-bit codes  2.0          1.865        2.082        the four-symbol lookup: 2.21 symbols a
-mixed 6 to 1                                                           read (2.30 at two lanes)
-peaked, symbol 8 at about 63%   1.94 to      2.496 to     2.690 to     at four lanes the refill delay: the
-and 5 to 8% spread over all     1.99         2.571, one   2.785        model gives 2.55 to 2.63 at d = 0 and
-16 symbols, ten sets                         set of ten                2.41 to 2.50 at d = 1
-                                             under 2.5
-==============================  ===========  ===========  ===========  ========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 30
+
+   * - Blocks
+     - bits a weight
+     - ``LANES`` = 4
+     - ``LANES`` = 2
+     - cause
+   * - one 1-bit code, fifteen 7-bit codes carrying a sixth of the weights
+     - 2.0
+     - 2.263
+     - 2.441
+     - mainly the four-symbol lookup: 2.52 symbols a read (2.61 at two
+       lanes), so the model stays under 2.5 at d = 0 (2.32, 2.47), and d = 1
+       costs 0.09 to 0.13 more
+   * - one 1-bit code and 8-bit codes mixed 6 to 1
+     - 2.0
+     - 1.865
+     - 2.082
+     - the four-symbol lookup: 2.21 symbols a read (2.30 at two lanes)
+   * - peaked, symbol 8 at about 63% and 5 to 8% spread over all 16 symbols,
+       ten sets
+     - 1.94 to 1.99
+     - 2.496 to 2.571, one set of ten under 2.5
+     - 2.690 to 2.785
+     - at four lanes the refill delay: the model gives 2.55 to 2.63 at
+       d = 0 and 2.41 to 2.50 at d = 1
 
