@@ -32,6 +32,9 @@ set strap_m5_offset 0.300
 set strap_m6_width 0.288
 set strap_m6_pitch 5.400
 set strap_m6_offset 0.513
+set end_pair_spacing 0.180
+set end_pair_inset 0.150
+set end_pair_clearance 0.300
 
 # placement
 set macro_margin 90
