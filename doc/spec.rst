@@ -159,8 +159,10 @@ arriving in that cycle and the top's channel and kind flags, and clears them
 in the same cycle. An error is therefore never lost or reported twice. A
 partition's errors reach the decoder two cycles after the partition raises
 them. A partition raises a block's flags before the block's last east beat,
-so a read status that enters the west port 64 cycles or more after that beat
-has been taken reports every error of the block. A block with no weights
+but raises ``length`` only once the block's last payload beat has reached it.
+A read status that enters the west port 64 cycles or more after both the
+block's last east beat and the second beat taken after its last payload beat
+reports every error of the block. A block with no weights
 raises its flags only when its header enters the partition, which is after
 the table of the block before it is built, so its errors are sure to be in
 such a read once the next block with weights on that destination has sent
