@@ -238,9 +238,10 @@ def main():
 
     sets = {}
     if args.rates:
-        for kind, _, _, blocks in gc.rate_sets():
-            number = sum(name.startswith(kind) for name in sets)
-            sets[kind if kind != "peaked" else f"peaked-{number}"] = blocks
+        for kind, parameter, _, _, blocks in gc.rate_sets():
+            group = f"{kind}-{parameter}"
+            number = sum(name.startswith(group + ".") for name in sets)
+            sets[f"{group}.{number}"] = blocks
         rng = random.Random(1019)
         for length in range(1, 9):
             sets[f"length-{length}"] = [gc.one_length_block(rng, length, 0)]
@@ -270,12 +271,16 @@ def main():
         print(f"{name:12s} {bits:6.3f} {pooled:8.3f} " + " ".join(row), flush=True)
 
     if args.rates:
-        peaked = [name for name in sets if name.startswith("peaked")]
-        for delay, depth in columns:
-            values = [results[name, delay, depth] for name in peaked]
-            below = sum(value < args.target for value in values)
-            print(f"d = {delay}, Q = {depth}: peaked sets {min(values):.3f} to {max(values):.3f}, "
-                  f"{below} of {len(values)} under {args.target}")
+        groups = sorted({name.split(".")[0] for name in sets if "." in name})
+        for group in groups:
+            names = [name for name in sets if name.split(".")[0] == group]
+            pooled = [rate(sets[name], depths[0], 0)[2] for name in names]
+            print(f"{group}: {min(pooled):.2f} to {max(pooled):.2f} symbols a read")
+            for delay, depth in columns:
+                values = [results[name, delay, depth] for name in names]
+                below = sum(value < args.target for value in values)
+                print(f"  d = {delay}, Q = {depth}: {min(values):.3f} to {max(values):.3f}, "
+                      f"{below} of {len(values)} under {args.target}")
         return
 
     workload_sets = [name for name in sets if name != "extreme"]

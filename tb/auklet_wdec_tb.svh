@@ -181,7 +181,7 @@
   int bist_config;
 
   // measured sets of the rate cases
-  localparam int MAX_SETS = 16;
+  localparam int MAX_SETS = 48;
   logic [31:0] set_mem [0:MAX_SETS];
 
   // driver and run state
@@ -929,13 +929,14 @@
     int span;
     int weights;
     int words;
-    int peaked;
-    int below;
     real rate;
     real bits;
-    real lowest;
-    real highest;
     string label;
+    string labels[$];
+    int drawn[string];
+    int below[string];
+    real lowest[string];
+    real highest[string];
 
     path = {CASE_FOLDER, case_name, "/sets.hex"};
     handle = $fopen(path, "r");
@@ -949,10 +950,6 @@
     if (sets < 1 || sets > MAX_SETS)
       fail($sformatf("%s lists %0d sets, 1 to %0d allowed", path, sets, MAX_SETS));
 
-    peaked = 0;
-    below = 0;
-    lowest = 0.0;
-    highest = 0.0;
     for (int s = 1; s <= sets; s++) begin
       kind = set_mem[s][31:24];
       length = set_mem[s][23:16];
@@ -995,32 +992,41 @@
       bits = 32.0 * words / weights;
 
       case (kind)
-        1: label = "skewed";
-        2: label = "peaked";
-        3: label = "six_to_one";
+        1: label = $sformatf("mixed_%0d", length);
+        2: label = $sformatf("peaked_%0d", length);
         4: label = $sformatf("one_length_%0d", length);
         default: fail($sformatf("set %0d has unknown kind %0d", s, kind));
       endcase
       $display("set %0d (%s), partition %0d, %0d blocks: %0d weights in %0d cycles, %.3f payload bits a weight, %.3f weights per lane and cycle",
                s, label, part, count, weights, span, bits, rate);
-      if (kind == 2) begin
-        if (peaked == 0 || rate < lowest)
-          lowest = rate;
-        if (peaked == 0 || rate > highest)
-          highest = rate;
-        if (rate < RATE_GOAL)
-          below = below + 1;
-        peaked = peaked + 1;
-      end else begin
-        $display("FIGURE rate_%s %.3f", label, rate);
+      if (!drawn.exists(label)) begin
+        labels.push_back(label);
+        drawn[label] = 0;
+        below[label] = 0;
+        lowest[label] = rate;
+        highest[label] = rate;
       end
+      drawn[label] = drawn[label] + 1;
+      if (rate < RATE_GOAL)
+        below[label] = below[label] + 1;
+      if (rate < lowest[label])
+        lowest[label] = rate;
+      if (rate > highest[label])
+        highest[label] = rate;
     end
 
-    if (peaked > 0) begin
-      $display("%0d of %0d peaked sets under %.1f weights per lane and cycle", below, peaked, RATE_GOAL);
-      $display("FIGURE rate_peaked_lowest %.3f", lowest);
-      $display("FIGURE rate_peaked_highest %.3f", highest);
-      $display("FIGURE rate_peaked_sets_below_goal %0d", below);
+    // a kind of one set gives its rate, a kind of several draws its range
+    foreach (labels[i]) begin
+      label = labels[i];
+      if (drawn[label] == 1) begin
+        $display("FIGURE rate_%s %.3f", label, lowest[label]);
+      end else begin
+        $display("%s: %0d of %0d sets under %.1f weights per lane and cycle, %.3f to %.3f",
+                 label, below[label], drawn[label], RATE_GOAL, lowest[label], highest[label]);
+        $display("FIGURE rate_%s_lowest %.3f", label, lowest[label]);
+        $display("FIGURE rate_%s_highest %.3f", label, highest[label]);
+        $display("FIGURE rate_%s_below_goal %0d", label, below[label]);
+      end
     end
   endtask
 
@@ -1664,10 +1670,6 @@
           report_lost_lookups(1'b1);
         end
         judge_lost_lookups();
-        run_case("rates");
-        report_rates();
-        run_case("one_length");
-        report_rates();
       end
       "latency": begin
         run_case("latency");
@@ -1686,6 +1688,10 @@
           report_lost_lookups(1'b1);
         end
         judge_lost_lookups();
+        run_case("rates");
+        report_rates();
+        run_case("one_length");
+        report_rates();
       end
       "bist": begin
         run_case("bist");
