@@ -330,8 +330,8 @@ One read a cycle is the lane's issue rate, not a retire rate. A read takes at
 most four symbols and at most 8 bits, and a read whose context is waiting for
 a word retires no symbol. The bench measures one block of 16,384 weights
 whose codes all have one length L, with its table built, its payload waiting
-and ``east_ready`` at 1 (``one_length`` in the workload run, runs ps08 and
-pd03):
+and ``east_ready`` at 1 (``one_length`` in the latency run, runs ps09 and
+pd04):
 
 =========================================  =====  =====  =====  =====  =====  =====  =====  =====
 L (bits)                                   1      2      3      4      5      6      7      8
@@ -928,37 +928,63 @@ workload, and the largest gap at a block boundary is 2 cycles against 4 to 6
 inside the blocks.
 
 The throughput target applies to every block of at most 2 bits a weight.
-The RTL misses it on the blocks below (the workload run's ``rates`` case,
-runs ps08 and pd03, with ``model/perf.py --rates`` at Q = 4 for the causes).
-Each figure is four blocks of 4,096 weights on one partition alone, the first
+The RTL falls under it on the kinds of block below. Each kind is measured in
+six draws by the case ``rates`` of the latency run (runs ps09 and pd04), and
+each draw is four blocks of 4,096 weights on one partition alone, the first
 table built before its payload, the payload waiting and ``east_ready`` at 1.
+The mixed blocks have one 1-bit code and fifteen L-bit codes, with
+4096 // (L - 1) weights on the L-bit codes, and give 2.0 bits a weight. The
+peaked blocks have a Laplacian core at symbol 8 (62 to 67% of the weights) and
+a spread drawn evenly over all 16 symbols, with their own codes at 1.95 to 2.0
+bits a weight. A figure is the lowest to the highest draw, with the number of
+draws under 2.5. The causes come from ``model/perf.py --rates`` at Q = 4 on
+the same blocks, where a lane that reads in every cycle with d = 0 gives the
+symbols a read as its rate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 14 14 30
+   :widths: 28 20 20 32
 
    * - Blocks
-     - bits a weight
      - ``LANES`` = 4
      - ``LANES`` = 2
      - cause
-   * - one 1-bit code, fifteen 7-bit codes carrying a sixth of the weights
-     - 2.0
-     - 2.263
-     - 2.441
-     - mainly the four-symbol lookup: 2.52 symbols a read (2.61 at two
-       lanes), so the model stays under 2.5 at d = 0 (2.32, 2.47), and d = 1
-       costs 0.09 to 0.13 more
-   * - one 1-bit code and 8-bit codes mixed 6 to 1
-     - 2.0
-     - 1.865
-     - 2.082
-     - the four-symbol lookup: 2.21 symbols a read (2.30 at two lanes)
-   * - peaked, symbol 8 at about 63% and 5 to 8% spread over all 16 symbols,
-       ten sets
-     - 1.94 to 1.99
-     - 2.496 to 2.571, one set of ten under 2.5
-     - 2.690 to 2.785
-     - at four lanes the refill delay: the model gives 2.55 to 2.63 at
-       d = 0 and 2.41 to 2.50 at d = 1
+   * - mixed, L = 5 (a quarter of the weights on 5-bit codes)
+     - 2.441 to 2.516, 2 of 6 under
+     - 2.726 to 2.770
+     - at four lanes the refill delay: 2.74 to 2.78 symbols a read, the
+       model at 2.52 to 2.58 with d = 0 and 2.39 to 2.46 with d = 1
+   * - mixed, L = 6 (a fifth on 6-bit codes)
+     - 2.493 to 2.571, 1 of 6 under
+     - 2.722 to 2.764
+     - at four lanes the refill delay: 2.70 to 2.79 symbols a read, the
+       model at 2.55 to 2.70 with d = 0 and 2.39 to 2.51 with d = 1
+   * - mixed, L = 7 (a sixth on 7-bit codes)
+     - 2.265 to 2.319, 6 of 6 under
+     - 2.431 to 2.476, 6 of 6 under
+     - the four-symbol lookup: 2.46 to 2.49 symbols a read (2.54 to 2.58 at
+       two lanes), and the refill delay adds to it
+   * - mixed, L = 8 (a seventh on 8-bit codes, 6 to 1)
+     - 1.869 to 1.922, 6 of 6 under
+     - 2.050 to 2.100, 6 of 6 under
+     - the four-symbol lookup: 2.14 to 2.15 symbols a read (2.23 to 2.25 at
+       two lanes)
+   * - peaked, 6.5 to 6.7% spread
+     - 2.476 to 2.511, 5 of 6 under
+     - 2.696 to 2.743
+     - at four lanes the refill delay: 2.69 symbols a read or more, the
+       model at 2.53 to 2.57 with d = 0 and 2.39 to 2.44 with d = 1
+   * - peaked, 8.1 to 8.3% spread
+     - 2.444 to 2.587, 3 of 6 under
+     - 2.665 to 2.759
+     - as above: the model at 2.50 to 2.63 with d = 0 and 2.37 to 2.51
+       with d = 1
+   * - peaked, 9.6 to 9.9% spread
+     - 2.521 to 2.629, none of 6 under
+     - 2.735 to 2.848
+     - listed as at risk: the same refill delay, with the model at 2.45 to
+       2.56 with d = 1, 2 of 6 under
+
+At two lanes only the mixed codes of 7 and 8 bits fall under 2.5, and the
+lookup alone is the cause there. The other kinds keep at least 2.665.
 

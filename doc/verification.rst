@@ -128,12 +128,13 @@ Run                         Cases               Stimulus and checks beyond the c
 ``+test=workload``          workload            every east output ready; throughput figure of at least 2.5;
                                                 no lookup lost at a block boundary (Decode bubbles)
 ``+test=latency``           latency, table,     west-to-east figure on the block whose table was built
-                            timing              before its payload came; the same blocks on each partition
-                                                in turn, whose east beats must come at the same cycles on
+                            timing, rates,      before its payload came; the same blocks on each partition
+                            one_length          in turn, whose east beats must come at the same cycles on
                                                 every partition; table-ready figure on the first block of
                                                 table; every east beat of timing at the cycle that
                                                 :doc:`spec` (Block timing) gives; no lookup lost at a
-                                                boundary that the cases hold
+                                                boundary that the cases hold; the decode rate of each
+                                                measured set (Rates of codes at risk)
 ``+test=bist``              bist, bist_refused  BIST figure; the result packet names no failing macro; a
                                                 second run started directly behind a header of N = 0; at
                                                 least one BIST start answered with type 8'h03
@@ -450,10 +451,13 @@ that tight, and a flag up to 76 cycles late passes.
 Rates of codes at risk
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The run ``+test=workload``, after its workload cases, measures the decode rate
-on codes where the goal of 2.5 weights a lane a cycle is at risk, and on codes
-of a single length. It drives the cases ``rates`` and ``one_length`` with every ``east_ready`` at 1,
-and every common check applies, so a wrong or lost beat or a stall fails it.
+The run ``+test=latency``, after its latency cases, measures the decode rate
+on blocks of at most 2 bits a weight where the goal of 2.5 weights a lane a
+cycle is at risk, and on codes of a single length. It drives the cases
+``rates`` and ``one_length`` with every ``east_ready`` at 1, and every common
+check applies, so a wrong or lost beat or a stall fails it. The workload run,
+whose activity gives power and static drop, holds only the sustained workload.
+
 Each case has a file ``sets.hex`` that names its measured sets. A set is one
 block of N = 16,384 or four blocks of N = 4,096 on one partition alone. The
 first two headers of a set are followed by a barrier with a wait of 400
@@ -467,82 +471,90 @@ The rate of a set is its weights over the cycles from the first east beat of
 its first block to the last east beat of its last block, divided by the lane
 count. The last beat adds the cycles of its rounds (one at four lanes, two at
 two lanes), so a packer at full pace gives 4 weights a lane a cycle at either
-lane count. The bits a weight are the payload words times 32 over the
-weights. A rate under 2.5 is printed as a figure and does not fail the run.
-For the peaked sets the run prints the lowest and highest rate and the number
-of sets under 2.5.
+lane count. A rate under 2.5 is printed as a figure and does not fail the run.
+``rates`` holds six draws of each of seven kinds (``tests/cases/rates/info.txt``
+gives each block's code and payload bits), and for each kind the run prints
+the lowest and highest rate and the number of draws under 2.5. The latency
+run takes 151,898 cycles at four lanes and 261,196 at two, about 15 and 17
+seconds of simulation.
 
-The two cases add 55,135 cycles to the run at four lanes and 94,609 at two
-lanes, about 4 seconds of simulation. The figures below come from the
-sign-off runs ps08 (four lanes) and pd03 (two lanes), and the top's runs ts07
-and td03 give the same.
+The figures come from the sign-off runs ps09 (four lanes) and pd04 (two
+lanes). The code bits a weight are 2.0 for the mixed kinds and 1.95 to 2.0
+for the peaked ones, and the payload bits 1.99 to 2.03.
 
-==================================  ===========================  =============  =============  =============  =============
-Figure                              Blocks                       Bits a         Weights a      Bits a         Weights a
-                                                                 weight, 4      lane a cycle,  weight, 2      lane a cycle,
-                                                                 lanes          4 lanes        lanes          2 lanes
-                                                                                (ps08)                        (pd03)
-==================================  ===========================  =============  =============  =============  =============
-``rate_skewed``                     one 1-bit code, fifteen      2.03           2.263          2.02           2.441
-                                    7-bit codes carrying a
-                                    sixth of the weights
-``rate_six_to_one``                 one 1-bit code, fifteen      2.03           1.865          2.01           2.082
-                                    8-bit codes, 6 to 1
-``rate_peaked_lowest``              ten peaked sets, symbol 8    1.94 to 1.99   2.496          1.92 to 1.98   2.690
-                                    at about 63%, each block
-                                    with its own code
-``rate_peaked_highest``             as above                                    2.571                         2.785
-``rate_peaked_sets_below_goal``     as above                                    1                             0
-``rate_one_length_1``               one length, L = 1            1              4.000          1              4.000
-``rate_one_length_2``               L = 2                        2              4.000          2              4.000
-``rate_one_length_3``               L = 3                        3              2.001          3              2.001
-``rate_one_length_4``               L = 4                        4              2.001          4              2.001
-``rate_one_length_5``               L = 5                        5              1.001          5              1.001
-``rate_one_length_6``               L = 6                        6              0.963          6              0.980
-``rate_one_length_7``               L = 7                        7              0.945          7              0.970
-``rate_one_length_8``               L = 8                        8              0.865          8              0.924
-==================================  ===========================  =============  =============  =============  =============
+==========================  ===================================  ================  ================
+Figures ``rate_KIND_...``   Blocks                               4 lanes (ps09)    2 lanes (pd04)
+==========================  ===================================  ================  ================
+``mixed_5``                 one 1-bit and fifteen 5-bit codes,   2.441 to 2.516,   2.726 to 2.770,
+                            a quarter of the weights on these    2 under           none under
+``mixed_6``                 as above, 6-bit codes, a fifth       2.493 to 2.571,   2.722 to 2.764,
+                                                                 1 under           none under
+``mixed_7``                 as above, 7-bit codes, a sixth       2.265 to 2.319,   2.431 to 2.476,
+                                                                 6 under           6 under
+``mixed_8``                 as above, 8-bit codes, a seventh     1.869 to 1.922,   2.050 to 2.100,
+                                                                 6 under           6 under
+``peaked_7``                Laplacian core at symbol 8, 6.5 to   2.476 to 2.511,   2.696 to 2.743,
+                            6.7% spread evenly, own codes        5 under           none under
+``peaked_8``                as above, 8.1 to 8.3% spread         2.444 to 2.587,   2.665 to 2.759,
+                                                                 3 under           none under
+``peaked_10``               as above, 9.6 to 9.9% spread         2.521 to 2.629,   2.735 to 2.848,
+                                                                 none under        none under
+==========================  ===================================  ================  ================
 
-At two lanes fewer chunks leave less padding in the last word of each
-chunk, so the bits a weight are a little lower. The code bits alone
-are 2.000 for the skewed and six to one blocks. A read takes at most four
-symbols and at most 8 bits, so a code of one length L gives 4, 4, 2, 2 and 1
-weights a read for L = 1 to 5, and the lanes make one read a cycle there. At
-L = 6 to 8 they make fewer.
+==========================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+Figure                      L = 1        L = 2        L = 3        L = 4        L = 5        L = 6        L = 7        L = 8
+==========================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+``rate_one_length_L``, 4    4.000        4.000        2.001        2.001        1.001        0.963        0.945        0.865
+lanes (ps09)
+``rate_one_length_L``, 2    4.000        4.000        2.001        2.001        1.001        0.980        0.970        0.924
+lanes (pd04)
+==========================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+
+A read takes at most four symbols and at most 8 bits, so a code of one length
+L gives 4, 4, 2, 2 and 1 weights a read for L = 1 to 5, and the lanes make
+one read a cycle there. At L = 6 to 8 they make fewer.
 
 ``model/perf.py --rates`` runs the performance model on the blocks of both
 cases. At Q = 4, the depth of the model that matches the RTL's queue of 5
 (:doc:`spec`, Pair queue depth), it gives:
 
-=========================  ===========  ===========  ===========  ===========  ===========  ===========
-Blocks                     Symbols a    d = 0,       d = 1,       Symbols a    d = 0,       d = 1,
-                           read, 4      4 lanes      4 lanes      read, 2      2 lanes      2 lanes
-                           lanes                                  lanes
-=========================  ===========  ===========  ===========  ===========  ===========  ===========
-skewed                     2.52         2.321        2.194        2.61         2.473        2.386
-six to one                 2.21         1.901        1.804        2.30         2.083        2.016
-peaked, ten sets           2.80 to      2.550 to     2.409 to     2.89 to      2.705 to     2.632 to
-                           2.86         2.626        2.501        2.97         2.805        2.731
-peaked, sets under 2.5                  0            8                         0            0
-one length, L = 6                       0.969        0.941                     0.969        0.941
-one length, L = 7                       0.955        0.914                     0.955        0.914
-one length, L = 8                       0.889        0.800                     0.889        0.800
-=========================  ===========  ===========  ===========  ===========  ===========  ===========
+============  ===========  =============  =============  ===========  =============  =============
+Blocks        Symbols a    d = 0,         d = 1,         Symbols a    d = 0,         d = 1,
+              read, 4      4 lanes        4 lanes        read, 2      2 lanes        2 lanes
+              lanes                                      lanes
+============  ===========  =============  =============  ===========  =============  =============
+mixed_5       2.74 to      2.518 to       2.386 to       2.89 to      2.747 to       2.668 to
+              2.78         2.583          2.460          2.94         2.814          2.717
+mixed_6       2.70 to      2.546 to       2.388 to       2.85 to      2.770 to       2.664 to
+              2.79         2.700          2.505          2.89         2.827          2.722
+mixed_7       2.46 to      2.313 to       2.196 to       2.54 to      2.454 to       2.376 to
+              2.49         2.362          2.243          2.58         2.501          2.425
+mixed_8       2.14 to      1.884 to       1.796 to       2.23 to      2.048 to       1.993 to
+              2.15         1.923          1.844          2.25         2.096          2.046
+peaked_7      2.69 to      2.530 to       2.386 to       2.83 to      2.713 to       2.632 to
+              2.72         2.565          2.441          2.86         2.769          2.697
+peaked_8      2.67 to      2.496 to       2.373 to       2.80 to      2.675 to       2.594 to
+              2.76         2.629          2.510          2.87         2.769          2.698
+peaked_10     2.73 to      2.589 to       2.447 to       2.85 to      2.749 to       2.674 to
+              2.82         2.693          2.562          2.95         2.880          2.804
+L = 6                      0.969          0.941                       0.969          0.941
+L = 7                      0.955          0.914                       0.955          0.914
+L = 8                      0.889          0.800                       0.889          0.800
+============  ===========  =============  =============  ===========  =============  =============
 
-The symbols a read are the weights over the reads that took a symbol. The six
-to one code pools fewer than 2.5 symbols a read, so no refill can bring it to
-the goal, and its shortfall is the four-symbol lookup. The skewed code pools
-2.52 symbols a read at four lanes and 2.61 at two, so a lane that read in
-every cycle would only just reach 2.5. The model stays under 2.5 with it even
-at d = 0, and d = 1 takes 0.09 to 0.13 more. Its shortfall is mainly the
-lookup, and the refill delay adds to it. The peaked codes pool 2.8 symbols a
-read or more and reach 2.5 at d = 0, and at four lanes fall under it at
-d = 1, so the refill delay is the cause of the peaked set under 2.5 in ps08.
-On the skewed, six to one and peaked blocks the RTL lies between the model's
-d = 0 and d = 1 at four lanes, as Pair queue depth in :doc:`spec` describes,
-and at or just under d = 0 at two lanes. On the one-length blocks of 6 to 8
-bits at two lanes it gives more than the model at d = 0 (0.980, 0.970 and
-0.924 against 0.969, 0.955 and 0.889). That difference is not explained.
+The symbols a read are the weights over the reads that took a symbol, and
+bound the rate of a lane that reads in every cycle. The mixed codes of 7 and
+8 bits pool fewer than 2.5 symbols a read at four lanes, so no refill brings
+them to the goal, and their shortfall is the four-symbol lookup. At two lanes
+the 7-bit mix pools 2.54 to 2.58 and the model still stays at or under 2.5
+with d = 0, so the lookup is again the cause. The other kinds pool 2.67
+symbols a read or more, reach 2.5 at d = 0 (one peaked_8 draw aside, at
+2.496) and fall under it at d = 1 at four lanes, so their misses come from
+the refill delay. The RTL lies between the model's d = 0 and d = 1 at four
+lanes, as Pair queue depth in :doc:`spec` describes, and near d = 0 at two
+lanes. On the one-length blocks of 6 to 8 bits at two lanes it gives more
+than the model at d = 0 (0.980, 0.970 and 0.924 against 0.969, 0.955 and
+0.889). That difference is not explained.
 
 Coverage and mutants
 --------------------
