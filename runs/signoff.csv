@@ -38,7 +38,19 @@ auklet_wdec_l2,bench_boundary_cycles,282
 auklet_wdec_l2,bench_boundary_gap_excess,0
 auklet_wdec_l2,bench_boundary_lost_lookups,0
 auklet_wdec_l2,bench_boundary_table_slack,390
-auklet_wdec_l2,bench_cycles,101473
+auklet_wdec_l2,bench_cycles,6864
+auklet_wdec_l2,bench_rate_mixed_5_below_goal,0
+auklet_wdec_l2,bench_rate_mixed_5_highest,2.77
+auklet_wdec_l2,bench_rate_mixed_5_lowest,2.726
+auklet_wdec_l2,bench_rate_mixed_6_below_goal,0
+auklet_wdec_l2,bench_rate_mixed_6_highest,2.764
+auklet_wdec_l2,bench_rate_mixed_6_lowest,2.722
+auklet_wdec_l2,bench_rate_mixed_7_below_goal,6
+auklet_wdec_l2,bench_rate_mixed_7_highest,2.476
+auklet_wdec_l2,bench_rate_mixed_7_lowest,2.431
+auklet_wdec_l2,bench_rate_mixed_8_below_goal,6
+auklet_wdec_l2,bench_rate_mixed_8_highest,2.1
+auklet_wdec_l2,bench_rate_mixed_8_lowest,2.05
 auklet_wdec_l2,bench_rate_one_length_1,4
 auklet_wdec_l2,bench_rate_one_length_2,4
 auklet_wdec_l2,bench_rate_one_length_3,2.001
@@ -47,28 +59,32 @@ auklet_wdec_l2,bench_rate_one_length_5,1.001
 auklet_wdec_l2,bench_rate_one_length_6,0.98
 auklet_wdec_l2,bench_rate_one_length_7,0.97
 auklet_wdec_l2,bench_rate_one_length_8,0.924
-auklet_wdec_l2,bench_rate_peaked_highest,2.785
-auklet_wdec_l2,bench_rate_peaked_lowest,2.69
-auklet_wdec_l2,bench_rate_peaked_sets_below_goal,0
-auklet_wdec_l2,bench_rate_six_to_one,2.082
-auklet_wdec_l2,bench_rate_skewed,2.441
+auklet_wdec_l2,bench_rate_peaked_10_below_goal,0
+auklet_wdec_l2,bench_rate_peaked_10_highest,2.848
+auklet_wdec_l2,bench_rate_peaked_10_lowest,2.735
+auklet_wdec_l2,bench_rate_peaked_7_below_goal,0
+auklet_wdec_l2,bench_rate_peaked_7_highest,2.743
+auklet_wdec_l2,bench_rate_peaked_7_lowest,2.696
+auklet_wdec_l2,bench_rate_peaked_8_below_goal,0
+auklet_wdec_l2,bench_rate_peaked_8_highest,2.759
+auklet_wdec_l2,bench_rate_peaked_8_lowest,2.665
 auklet_wdec_l2,bench_table_ready_cycles,272
 auklet_wdec_l2,bench_weights_per_lane_cycle,2.883
 auklet_wdec_l2,bench_weights_per_lane_cycle_channel,2.846
 auklet_wdec_l2,bench_west_east_cycles,17
-auklet_wdec_l2,cell_area_um2,4868.44
+auklet_wdec_l2,cell_area_um2,4966.69
 auklet_wdec_l2,core_area_um2,104895
 auklet_wdec_l2,die_area_um2,106308
 auklet_wdec_l2,excepted_endpoints,200
 auklet_wdec_l2,exceptions,7
-auklet_wdec_l2,hold_slack_ns,0.010632
+auklet_wdec_l2,hold_slack_ns,0.012776
 auklet_wdec_l2,max_delays_ns,0.909
 auklet_wdec_l2,period_ns,0.909
-auklet_wdec_l2,power_mw,186.248
-auklet_wdec_l2,setup_slack_ns,0.058859
-auklet_wdec_l2,synth_cells,26567
+auklet_wdec_l2,power_mw,228.485
+auklet_wdec_l2,setup_slack_ns,0.026422
+auklet_wdec_l2,synth_cells,26299
 auklet_wdec_l2,timed_endpoints,60449
-auklet_wdec_l2,wire_length_um,304613
+auklet_wdec_l2,wire_length_um,303480
 wdec_partition,bench_bist_cycles,2602
 wdec_partition,bench_boundary_gap_excess,0
 wdec_partition,bench_boundary_lost_lookups,0
@@ -107,7 +123,19 @@ wdec_partition_l2,bench_boundary_cycles,282
 wdec_partition_l2,bench_boundary_gap_excess,0
 wdec_partition_l2,bench_boundary_lost_lookups,0
 wdec_partition_l2,bench_boundary_table_slack,390
-wdec_partition_l2,bench_cycles,101473
+wdec_partition_l2,bench_cycles,6864
+wdec_partition_l2,bench_rate_mixed_5_below_goal,0
+wdec_partition_l2,bench_rate_mixed_5_highest,2.77
+wdec_partition_l2,bench_rate_mixed_5_lowest,2.726
+wdec_partition_l2,bench_rate_mixed_6_below_goal,0
+wdec_partition_l2,bench_rate_mixed_6_highest,2.764
+wdec_partition_l2,bench_rate_mixed_6_lowest,2.722
+wdec_partition_l2,bench_rate_mixed_7_below_goal,6
+wdec_partition_l2,bench_rate_mixed_7_highest,2.476
+wdec_partition_l2,bench_rate_mixed_7_lowest,2.431
+wdec_partition_l2,bench_rate_mixed_8_below_goal,6
+wdec_partition_l2,bench_rate_mixed_8_highest,2.1
+wdec_partition_l2,bench_rate_mixed_8_lowest,2.05
 wdec_partition_l2,bench_rate_one_length_1,4
 wdec_partition_l2,bench_rate_one_length_2,4
 wdec_partition_l2,bench_rate_one_length_3,2.001
@@ -116,24 +144,28 @@ wdec_partition_l2,bench_rate_one_length_5,1.001
 wdec_partition_l2,bench_rate_one_length_6,0.98
 wdec_partition_l2,bench_rate_one_length_7,0.97
 wdec_partition_l2,bench_rate_one_length_8,0.924
-wdec_partition_l2,bench_rate_peaked_highest,2.785
-wdec_partition_l2,bench_rate_peaked_lowest,2.69
-wdec_partition_l2,bench_rate_peaked_sets_below_goal,0
-wdec_partition_l2,bench_rate_six_to_one,2.082
-wdec_partition_l2,bench_rate_skewed,2.441
+wdec_partition_l2,bench_rate_peaked_10_below_goal,0
+wdec_partition_l2,bench_rate_peaked_10_highest,2.848
+wdec_partition_l2,bench_rate_peaked_10_lowest,2.735
+wdec_partition_l2,bench_rate_peaked_7_below_goal,0
+wdec_partition_l2,bench_rate_peaked_7_highest,2.743
+wdec_partition_l2,bench_rate_peaked_7_lowest,2.696
+wdec_partition_l2,bench_rate_peaked_8_below_goal,0
+wdec_partition_l2,bench_rate_peaked_8_highest,2.759
+wdec_partition_l2,bench_rate_peaked_8_lowest,2.665
 wdec_partition_l2,bench_table_ready_cycles,272
 wdec_partition_l2,bench_weights_per_lane_cycle,2.883
 wdec_partition_l2,bench_weights_per_lane_cycle_channel,2.846
 wdec_partition_l2,bench_west_east_cycles,17
-wdec_partition_l2,cell_area_um2,5576.72
+wdec_partition_l2,cell_area_um2,5566.47
 wdec_partition_l2,core_area_um2,9571.01
 wdec_partition_l2,die_area_um2,9909.73
 wdec_partition_l2,excepted_endpoints,0
 wdec_partition_l2,exceptions,3
-wdec_partition_l2,hold_slack_ns,0.007496
+wdec_partition_l2,hold_slack_ns,0.00858
 wdec_partition_l2,period_ns,0.909
-wdec_partition_l2,power_mw,21.6306
-wdec_partition_l2,setup_slack_ns,0.025473
+wdec_partition_l2,power_mw,26.6785
+wdec_partition_l2,setup_slack_ns,0.027512
 wdec_partition_l2,synth_cells,33797
 wdec_partition_l2,timed_endpoints,42406
-wdec_partition_l2,wire_length_um,290051
+wdec_partition_l2,wire_length_um,289149
