@@ -699,7 +699,10 @@ Power grid
 
 The partition has M1 and M2 rails, M5 and M6 straps, and its M6 straps are
 its supply pins, which run the partition's full width every 5.4 um for each
-rail. The top adds M7, M8 and M9 and is fed from a bump array on M9.
+rail. Rows stop 2 um short of a macro, where the regular M5 straps may not
+reach them, so every row end beside a macro has a VDD and VSS pair of M5
+straps of its own, within 1.3 um of the end. The top adds M7, M8 and M9 and
+is fed from a bump array on M9.
 
 ==========  =============================  =========  ================================================
 Layer       Straps                         Pitch      Placement
@@ -712,7 +715,7 @@ bumps       16 um pads                     43.2 um    each rail's own lattice on
                                                       rows half a pitch above VDD rows
 ==========  =============================  =========  ================================================
 
-The eight partitions draw 352 of the top's 369 mW. The drop analysis takes
+The eight partitions draw 354 of the top's 371 mW (ts08). The drop analysis takes
 each partition's current at the centre of its supply pins, so the straps that
 carry it up stand on that line. Because the M8 pitch divides the partition
 pitch (52.8 um between partitions 0 and 1), every partition sees its M8
