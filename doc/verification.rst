@@ -1044,18 +1044,18 @@ counts only the mutants that its own proofs settle.
 Results
 -------
 
-The latest results come from the whole sign-off runs ps08 (partition) and
-ts07 (top) of ``make signoff`` in run cs07, with the default draw of
+The latest results come from the whole sign-off runs ps09 (partition) and
+ts08 (top) of ``make signoff`` in run cs09, with the default draw of
 mutants:
 
 ============================  ======  ================================================================
 Run                           Result  Figure or failure
 ============================  ======  ================================================================
-``workload``                  pass    ``weights_per_lane_cycle`` 2.599, no lookup lost at a boundary;
-                                      the rate figures of Rates of codes at risk
+``workload``                  pass    ``weights_per_lane_cycle`` 2.599, no lookup lost at a boundary
 ``latency``                   pass    ``west_east_cycles`` 14, the 160 east beats at the same cycles on
                                       every partition; ``table_ready_cycles`` 272; every beat of
-                                      ``timing`` at its cycle (12 to 75 after the first payload beat)
+                                      ``timing`` at its cycle (12 to 75 after the first payload beat);
+                                      the rate figures of Rates of codes at risk
 ``bist``                      pass    ``bist_cycles`` 2602, and a start refused with type 8'h03
 ``short``                     pass
 ``errors``                    pass
@@ -1081,10 +1081,11 @@ same draws caught 27 of 30 (15 of 20 control) in the partition and 27 of 30
 sequencer's flush count stuck at 0, which left the result at its reset value
 of 0, as good macros give).
 
-The twelve runs together take about 15 seconds of simulation once the bench
-is built. The sign-off command's gate-level check runs the same twelve runs
-on the synthesized and the final netlist of each level, from random and
-all-ones start states (runs ps08 and ts07 in ``runs/``).
+The twelve runs together take about 24 seconds of simulation once the bench
+is built, 15 of them in the latency run. The sign-off command's gate-level
+check runs the same twelve runs on the synthesized and the final netlist of
+each level, from random and all-ones start states (runs ps09 and ts08 in
+``runs/``).
 
 Two-lane derivative
 -------------------
@@ -1261,8 +1262,8 @@ With those cases the clean-clone run cs04 caught 28 and 18 at the
 partition and 29 and 17 at the top (the same two proved equivalent by the
 command). With the bench of release 1.1 the runs pd02 and td02 caught 28 and
 18 at the partition and 29 and 18 at the top. With the present bench and
-RTL, pd03 catches the same 28 and 18. td03 catches 28 and 18, since its draw
-now holds mutant 8, the reset value of bit 1 of ``u_input.pending`` in
+RTL, pd04 catches the same 28 and 18 (cs10). td04 catches 28 and 18, since its draw
+holds mutant 8, the reset value of bit 1 of ``u_input.pending`` in
 ``u_part4``. That is the site of the release top's mutant 9, in the same
 module with the same parameters, and the proof ``pending9`` covers it. The table-read rule now catches
 the partition's mutant 10 (an address bit of a table inverted at the macro
