@@ -78,3 +78,10 @@ pd03,2026-12-27,wdec_partition_l2,whole sign-off with the port gates and the bui
 td03,2026-12-27,auklet_wdec_l2,whole sign-off with the port gates and the builder fence (SIGNOFF PASS: 29 passed; lock compared; goals met; run again after an out-of-memory kill),+58.9,0,+10.6,0,0,106308 (die),c0141a5 layout; bench of c2910d2
 cs08,2026-12-27,both (derivative),make signoff PRODUCT=l2 SIGNOFF_CLEAN=0 (pd03 and td03 pass; check-ir-bist FAILS at the partition: 1.42% VDD in BIST; hand-off within 0.127 ps),+25.5 and +58.9,0,+7.5 and +10.6,0,0,9910 and 106308 (die),c0141a5 layout; c2910d2 tree
 ci11,2026-12-27,both,.ci/run on a clean clone (make ci ci-l2: every part passes with exit 0 in 186 min beside both sign-offs; the derivative's layout floorplan and equivalence checks among them),,,,,,,c2910d2
+pl03,2026-12-27,all four (both products),layout from the floorplan with a strap pair at every row end beside a macro (routes clean; BIST drop of the two-lane partition 0.48% from 1.42%),+20.5 +44.1 +22.6 +27.2 (flow extraction),0,+8.6 +12.0 +9.0 +13.0,0,0,,57283b3
+pd04,2026-12-27,wdec_partition_l2,whole sign-off on the layout of pl03 with power from the workload run alone (SIGNOFF PASS: 28 passed; lock compared; goals met),+27.5,0,+8.6,0,0,9910 (die),57283b3 layout; bench of 9350c78
+td04,2026-12-27,auklet_wdec_l2,whole sign-off on the layout of pl03 with power from the workload run alone (SIGNOFF PASS: 29 passed; lock compared; goals met),+26.4,0,+12.8,0,0,106308 (die),57283b3 layout; bench of 9350c78
+cs10,2026-12-27,both (derivative),make signoff PRODUCT=l2 SIGNOFF_CLEAN=0 (pd04 and td04 pass; every own check passes; BIST drop 0.48% partition; hand-off within 0.118 ps),+27.5 and +26.4,0,+8.6 and +12.8,0,0,9910 and 106308 (die),57283b3 layout; 1b5ed00 tree
+ps09,2026-12-28,wdec_partition,whole sign-off on the layout of pl03 with power from the workload run alone (SIGNOFF PASS: 28 passed; lock compared; goals met),+27.5,0,+8.5,0,0,14889 (die),57283b3 layout; bench of 9350c78
+ts08,2026-12-28,auklet_wdec,whole sign-off on the layout of pl03 with power from the workload run alone (SIGNOFF PASS: 29 passed; lock compared; goals met),+42.9,0,+11.9,0,0,144510 (die),57283b3 layout; bench of 9350c78
+cs09,2026-12-28,both (release),make signoff SIGNOFF_CLEAN=0 (ps09 and ts08 pass; every own check passes; hand-off within 0.140 ps at a clean tree),+27.5 and +42.9,0,+8.5 and +11.9,0,0,14889 and 144510 (die),57283b3 layout; 52d97b2 tree
