@@ -55,8 +55,10 @@ Level, BIST drop VDD and VSS    before              after
 ``wdec_partition``              0.84%, 0.87%        0.55%, 0.40%
 ``auklet_wdec``                 0.70%, 0.83%        0.64%, 0.65%
 ``wdec_partition_l2``           **1.42%**, 0.67%    0.48%, 0.45%
+``auklet_wdec_l2``              0.49%, 0.59%        0.50%, 0.61%
 ==============================  ==================  ==================
 
 The derivative's worst point moved to the clock root at the west edge
-(``clkbuf_0_clk``). Its top and both levels' sign-off follow in cs09 and
-cs10.
+(``clkbuf_0_clk``). The release's four rows and the derivative's top come
+from the own checks of cs09 and cs10, whose sign-off runs follow on these
+layouts.
