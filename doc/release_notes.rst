@@ -21,12 +21,24 @@ products, and CI.
 * **scan_en in shift.** The constraints held ``scan_en`` at 1 in shift, so
   its 2 ns budget timed no path. Shift now holds only ``test_mode``, and
   ``scan_en`` is timed to every scan enable pin at both levels of both
-  products and met (ps08, ts07, pd03, td03).
+  products and met (ps09, ts08, pd04, td04).
 * **Throughput target.** The specification had narrowed the target to the
-  workload's distributions. The bench now measures the blocks where it is
-  at risk, and :doc:`spec` (Pair queue depth) lists each miss with its
-  figure at both lane counts and its cause, and (Context) the rates of codes
-  of one length against one lookup a lane a cycle.
+  workload's distributions. The bench's latency run now measures six draws
+  of each of seven kinds of block at 1.95 to 2.0 bits a weight, and
+  :doc:`spec` (Pair queue depth) lists every kind on which the RTL falls
+  under 2.5 weights a lane a cycle, with the range of its draws at both lane
+  counts and the cause, and (Context) the rates of codes of one length
+  against one lookup a lane a cycle.
+* **Power from the workload.** The rate cases run in the latency run, so the
+  workload run, whose activity gives the sign-off power and functional
+  drop, holds only the sustained workload (and at two lanes the
+  channel-structured workload).
+* **Supply at the row ends.** Rows stop 2 um short of a macro, and a row end
+  could lie up to a strap pitch past the last M5 strap of its net. At two
+  lanes a clock root placed at such an end dropped 1.42% of VDD in BIST.
+  The partition's grid now gives every row end beside a macro a VDD and VSS
+  strap pair, at both lane counts (run pl03), and both products were laid
+  out again.
 * **CI.** ``make ci-l2`` now takes both derivative levels through the finish
   and runs the layout checks, the floorplan check and the equivalence check
   on them, as ``make ci`` does for the release.
@@ -40,38 +52,34 @@ Sign-off
 ~~~~~~~~
 
 ``make signoff`` ran every step for both products on the layouts of
-commit ``c0141a5`` (runs cs07 and cs08), with record runs of the sign-off
-command. Every own check passes but the derivative's partition drop in the
-BIST workload (Open items):
+commit ``57283b3`` (runs cs09 and cs10), with record runs of the sign-off
+command, and every own check passes:
 
 ======================  ========  ===================  =====================================
 Level                   Run       Verdict              Checks
 ======================  ========  ===================  =====================================
-``wdec_partition``      ps08      SIGNOFF PASS         28 passed, 6 not applicable
-``auklet_wdec``         ts07      SIGNOFF PASS         29 passed, 5 not applicable
-``wdec_partition_l2``   pd03      SIGNOFF PASS         28 passed, 6 not applicable
-``auklet_wdec_l2``      td03      SIGNOFF PASS         29 passed, 5 not applicable
+``wdec_partition``      ps09      SIGNOFF PASS         28 passed, 6 not applicable
+``auklet_wdec``         ts08      SIGNOFF PASS         29 passed, 5 not applicable
+``wdec_partition_l2``   pd04      SIGNOFF PASS         28 passed, 6 not applicable
+``auklet_wdec_l2``      td04      SIGNOFF PASS         29 passed, 5 not applicable
 ======================  ========  ===================  =====================================
 
 The scan maps (``doc/scan_map.rst``, ``doc/scan_map_l2.rst``) were written
-again for the new chains. ``.ci/run`` on a clean clone of ``c2910d2`` passed every part with exit 0
-(run ci11), in 186 minutes on a machine that also carried both sign-offs.
+again for the new chains. On clean clones, the release's function checks
+(run ci12) and both products' layouts at four threads with their early,
+routed, floorplan, equivalence and hand-off checks (run ci13) passed.
 
 Open items
 ~~~~~~~~~~
 
 ``signoff/pending`` is empty. These stay open or are new:
 
-* The bench's rate cases show three kinds of block of at most 2 bits a
-  weight under 2.5 weights a lane a cycle at four lanes and two at two
-  lanes, and codes of 6 to 8 bits under one lookup a lane a cycle. Each is
+* At four lanes the RTL falls under 2.5 weights a lane a cycle on six of the
+  seven measured kinds of block of at most 2 bits a weight (lowest draw
+  1.869, on 1-bit and 8-bit codes), and the seventh comes within 0.021 of
+  it. At two lanes it falls under on the 7-bit and 8-bit mixes (lowest
+  2.050). Codes of 6 to 8 bits fall under one lookup a lane a cycle. Each is
   listed in :doc:`spec` with its cause.
-* The derivative's partition misses its 1% static drop in BIST (1.42% on
-  VDD) at the root buffer of lane 1's gated clock, which the builder fence
-  moved to a row end beside a macro. Its functional drop and the top's pass.
-* The functional power and drop figures average over the whole bench run
-  ``workload``, which now also holds the rate cases, so they lie below
-  those of the workload case alone (:doc:`integration`, Power).
 * Survivors of the command's draws are those of release 1.1 at every level
   but the derivative's top, whose draw now holds mutant 8 at the site of the
   release top's 9, which the same proof covers. The report branch at

@@ -85,3 +85,5 @@ cs10,2026-12-27,both (derivative),make signoff PRODUCT=l2 SIGNOFF_CLEAN=0 (pd04 
 ps09,2026-12-28,wdec_partition,whole sign-off on the layout of pl03 with power from the workload run alone (SIGNOFF PASS: 28 passed; lock compared; goals met),+27.5,0,+8.5,0,0,14889 (die),57283b3 layout; bench of 9350c78
 ts08,2026-12-28,auklet_wdec,whole sign-off on the layout of pl03 with power from the workload run alone (SIGNOFF PASS: 29 passed; lock compared; goals met),+42.9,0,+11.9,0,0,144510 (die),57283b3 layout; bench of 9350c78
 cs09,2026-12-28,both (release),make signoff SIGNOFF_CLEAN=0 (ps09 and ts08 pass; every own check passes; hand-off within 0.140 ps at a clean tree),+27.5 and +42.9,0,+8.5 and +11.9,0,0,14889 and 144510 (die),57283b3 layout; 52d97b2 tree
+ci12,2026-12-27,both,.ci/run on a clean clone (release function checks pass: bench coverage and mutants of both levels; the proofs then timed out after a 12-minute pause for memory beside the sign-off and the run was stopped),,,,,,,1b5ed00
+ci13,2026-12-28,both,"make ci parts on a clean clone at THREADS=4: both products' layouts, early, routed (placement macros grid routing sdc constrained slack), floorplan and equivalence checks and the release hand-off check all pass; layouts give the flow figures of pl03",,,,,,,52d97b2
