@@ -54,7 +54,7 @@ fp01,2026-12-26,wdec_context,make check-formal: proofs of mutants 101 and 29 and
 cs03,2026-12-26,both,make signoff from a clean clone of release 1.0.1 beside the lock (both SIGNOFF PASS; own checks and hand-off check pass; layouts byte for byte),+23.2,0,+9.7,0,0,144510 (die),40bf8ae
 ho02,2026-12-26,both,make handoff from the clean build of cs03 (29 files with manifest),,,,,,,40bf8ae
 rl02,2026-12-26,both,signoff run --release at both levels (SIGNOFF PASS: 29 and 30 passed; lock compared; nothing open),+23.2,0,+9.7,0,0,144510 (die),40bf8ae
-ci05,2026-12-26,both,.ci/run on a clean clone after the release records, with the proofs (exit 0 in 39 min),,,,,,,a08e408
+ci05,2026-12-26,both,".ci/run on a clean clone after the release records, with the proofs (exit 0 in 39 min)",,,,,,,a08e408
 pl01,2026-12-26,wdec_partition_l2,final (seven heights from 184 to 156 rows; all routed with no overflow or violation),+11.7 (156 rows),0,+8.8,0,0,9571 (core at 156 rows),88597c0 + trial settings
 eq02,2026-12-26,both (four lanes),synthesis from the shared bodies (netlists byte for byte those of release 1.0.1),,,,,,,bcf137c
 pd01,2026-12-26,wdec_partition_l2,whole sign-off (SIGNOFF PASS: 27 passed),+29.4,0,+8.4,0,0,9910 (die),81bfd64 + bench bcf137c
