@@ -60,6 +60,7 @@ all: place
 
 include tools/flow.mk
 include tools/backend.mk
+include tools/bench.mk
 include scripts/checks.mk
 include scripts/dft.mk
 include scripts/signoff.mk

@@ -23,6 +23,14 @@ check-bench-faults:
 
 .PHONY: check-floorplan check-vt-share check-macro-slack check-bench-faults
 
+# the decode rate over the scan of block kinds, against the listing of the throughput misses
+# (about 5 minutes of 12 jobs at each lane count)
+RATE_SCAN_JOBS ?= $(THREADS)
+rate-scan: bench-binary
+	python3 scripts/rate_scan.py --lanes $(LANES) --bench $(BENCH_BINARY) --jobs $(RATE_SCAN_JOBS) \
+		--out $(BUILD)/rate_scan$(LEVEL_SUFFIX)
+.PHONY: rate-scan
+
 # the bump array that sign-off feeds the top's grid from, written from the routed top
 bumps: $(TOP)/final.def $(PART)/final.lef
 	python3 scripts/gen_bumps.py $^ flow/$(TOP_LEVEL).settings.tcl signoff/$(TOP_LEVEL).bumps.toml

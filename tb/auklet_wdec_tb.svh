@@ -123,6 +123,7 @@
   int east_total [PARTS];
   int status_total;
   string case_name;
+  string case_root;
 
   // per-destination framing
   int block_count [PARTS];
@@ -204,6 +205,7 @@
   bit quiet_required;
   logic [31:0] random_state;
   string test_name;
+  string scan_case;
   int period_ps;
 
   // phased resets: sample counts at which rst_n was set to fall and to rise, the east output
@@ -291,7 +293,7 @@
     int all_east;
 
     case_name = name;
-    folder = {CASE_FOLDER, name, "/"};
+    folder = {case_root, name, "/"};
     path = {folder, "counts.hex"};
     handle = $fopen(path, "r");
     if (handle == 0)
@@ -938,7 +940,7 @@
     real lowest[string];
     real highest[string];
 
-    path = {CASE_FOLDER, case_name, "/sets.hex"};
+    path = {case_root, case_name, "/sets.hex"};
     handle = $fopen(path, "r");
     if (handle == 0)
       fail({"missing set list ", path});
@@ -1652,6 +1654,7 @@
     test_name = "workload";
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    case_root = CASE_FOLDER;
     choose_fault();
     if (fault_kind != "none" && test_name != "bist_fault")
       fail({"a memory fault is allowed only in the bist_fault test, not in ", test_name});
@@ -1732,6 +1735,13 @@
       "errors": begin
         run_case("errors");
         run_case("config");
+      end
+      // one point of the rate scan, written outside tests/ by the scan's generator
+      "rate_scan": begin
+        if (!$value$plusargs("case_root=%s", case_root) || !$value$plusargs("case=%s", scan_case))
+          fail("the rate_scan test needs +case_root and +case");
+        run_case(scan_case);
+        report_rates();
       end
       default: fail({"unknown test ", test_name});
     endcase
