@@ -102,9 +102,10 @@ on the placed design.
      - A legal code mixing 1-bit and 8-bit codes 6 to 1 averages 2 bits per
        weight but gives about 2.4 weights per read, below 2.5.
      - medium
-     - None. It is a limit of the four-symbol lookup, and the specification
-       states the rate for the workload's distributions and for this case.
-     - ``workload``
+     - None. It is a limit of the four-symbol lookup. The specification
+       lists every family of block found under 2.5, this one included, with
+       its range and floor from the rate scan.
+     - ``workload``, ``make rate-scan``
    * - R11
      - With a fixed pair-to-chunk map, a block laid out by input channel in
        multiples of 16 gives each chunk fixed channels, and the slowest chunk

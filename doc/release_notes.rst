@@ -23,11 +23,12 @@ products, and CI.
   ``scan_en`` is timed to every scan enable pin at both levels of both
   products and met (ps09, ts08, pd04, td04).
 * **Throughput target.** The specification had narrowed the target to the
-  workload's distributions. The bench's latency run now measures six draws
-  of each of seven kinds of block at 1.95 to 2.0 bits a weight, and
-  :doc:`spec` (Pair queue depth) lists every kind on which the RTL falls
-  under 2.5 weights a lane a cycle, with the range of its draws at both lane
-  counts and the cause, and (Context) the rates of codes of one length
+  workload's distributions. ``make rate-scan`` now measures five families of
+  block of at most 2 bits a weight over a scan of each one's parameter, 40
+  draws a point at both lane counts (run rs01), and :doc:`spec` (Pair queue
+  depth) lists the range over which each family falls under 2.5 weights a
+  lane a cycle, its floor and its cause. The scan fails when it departs from
+  that listing. :doc:`spec` (Context) gives the rates of codes of one length
   against one lookup a lane a cycle.
 * **Power from the workload.** The rate cases run in the latency run, so the
   workload run, whose activity gives the sign-off power and functional
@@ -74,12 +75,10 @@ Open items
 
 ``signoff/pending`` is empty. These stay open or are new:
 
-* At four lanes the RTL falls under 2.5 weights a lane a cycle on six of the
-  seven measured kinds of block of at most 2 bits a weight (lowest draw
-  1.869, on 1-bit and 8-bit codes), and the seventh comes within 0.021 of
-  it. At two lanes it falls under on the 7-bit and 8-bit mixes (lowest
-  2.050). Codes of 6 to 8 bits fall under one lookup a lane a cycle. Each is
-  listed in :doc:`spec` with its cause.
+* The RTL falls under 2.5 weights a lane a cycle in five families of block
+  of at most 2 bits a weight at four lanes (floors 1.80 to 2.45) and in two
+  at two lanes (floors 2.00 and 2.35). Codes of 6 to 8 bits fall under one
+  lookup a lane a cycle. :doc:`spec` lists each with its cause.
 * Survivors of the command's draws are those of release 1.1 at every level
   but the derivative's top, whose draw now holds mutant 8 at the site of the
   release top's 9, which the same proof covers. The report branch at

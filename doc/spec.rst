@@ -931,63 +931,66 @@ workload, and the largest gap at a block boundary is 2 cycles against 4 to 6
 inside the blocks.
 
 The throughput target applies to every block of at most 2 bits a weight.
-The RTL falls under it on the kinds of block below. Each kind is measured in
-six draws by the case ``rates`` of the latency run (runs ps09 and pd04), and
-each draw is four blocks of 4,096 weights on one partition alone, the first
-table built before its payload, the payload waiting and ``east_ready`` at 1.
-The mixed blocks have one 1-bit code and fifteen L-bit codes, with
-4096 // (L - 1) weights on the L-bit codes, and give 2.0 bits a weight. The
-peaked blocks have a Laplacian core at symbol 8 (62 to 67% of the weights) and
-a spread drawn evenly over all 16 symbols, with their own codes at 1.95 to 2.0
-bits a weight. A figure is the lowest to the highest draw, with the number of
-draws under 2.5. The causes come from ``model/perf.py --rates`` at Q = 4 on
-the same blocks, where a lane that reads in every cycle with d = 0 gives the
-symbols a read as its rate.
+The RTL falls under it in the families of block below, each measured over a
+scan of its parameter by ``make rate-scan`` (``PRODUCT=l2`` at two lanes).
+Every point of the scan is 40 draws, and a draw is four blocks of 4,096
+weights on one partition alone, the first table built before its payload,
+the payload waiting and ``east_ready`` at 1, with the symbols in random
+order. The mixed blocks have symbol 0 on a 1-bit code and the other fifteen
+symbols on L-bit codes. Their parameter is the number of weights on the
+L-bit codes, from 1% of the block in steps of 0.5% up to 4096 // (L - 1),
+where the block reaches 2 bits a weight. The peaked blocks have a Laplacian
+core at symbol 8 and a share of the weights (the spread) drawn evenly over
+all 16 symbols, and each block has its own code of 1.95 to 2.0 bits a
+weight. The spread runs from 0 to 26% in steps of 0.25%, close to the
+largest spread that such a code allows.
+
+A family's range runs from above the last point at which all 40 draws reach
+2.5 to the last point at which a draw falls under it. The family's lowest
+point gets 200 further draws, and these lowered the lowest draw by up to
+0.017. The floor is therefore the lowest draw in the range less 0.02,
+rounded down to a multiple of 0.05. ``tests/cases/rate_scan.json`` holds the
+ranges and floors, and ``scripts/rate_scan.py`` fails when a scan gives
+others. The figures come from run rs01.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 20 20 32
+   :widths: 24 26 26 24
 
-   * - Blocks
+   * - Blocks (parameter)
      - ``LANES`` = 4
      - ``LANES`` = 2
      - cause
-   * - mixed, L = 5 (a quarter of the weights on 5-bit codes)
-     - 2.441 to 2.516, 2 of 6 under
-     - 2.726 to 2.770
-     - at four lanes the refill delay: 2.74 to 2.78 symbols a read, the
-       model at 2.52 to 2.58 with d = 0 and 2.39 to 2.46 with d = 1
-   * - mixed, L = 6 (a fifth on 6-bit codes)
-     - 2.493 to 2.571, 1 of 6 under
-     - 2.722 to 2.764
-     - at four lanes the refill delay: 2.70 to 2.79 symbols a read, the
-       model at 2.55 to 2.70 with d = 0 and 2.39 to 2.51 with d = 1
-   * - mixed, L = 7 (a sixth on 7-bit codes)
-     - 2.265 to 2.319, 6 of 6 under
-     - 2.431 to 2.476, 6 of 6 under
-     - the four-symbol lookup: 2.46 to 2.49 symbols a read (2.54 to 2.58 at
-       two lanes), and the refill delay adds to it
-   * - mixed, L = 8 (a seventh on 8-bit codes, 6 to 1)
-     - 1.869 to 1.922, 6 of 6 under
-     - 2.050 to 2.100, 6 of 6 under
-     - the four-symbol lookup: 2.14 to 2.15 symbols a read (2.23 to 2.25 at
-       two lanes)
-   * - peaked, 6.5 to 6.7% spread
-     - 2.476 to 2.511, 5 of 6 under
-     - 2.696 to 2.743
-     - at four lanes the refill delay: 2.69 symbols a read or more, the
-       model at 2.53 to 2.57 with d = 0 and 2.39 to 2.44 with d = 1
-   * - peaked, 8.1 to 8.3% spread
-     - 2.444 to 2.587, 3 of 6 under
-     - 2.665 to 2.759
-     - as above: the model at 2.50 to 2.63 with d = 0 and 2.37 to 2.51
-       with d = 1
-   * - peaked, 9.6 to 9.9% spread
-     - 2.521 to 2.629, none of 6 under
-     - 2.735 to 2.848
-     - listed as at risk: the same refill delay, with the model at 2.45 to
-       2.56 with d = 1, 2 of 6 under
+   * - 1-bit and 5-bit codes (weights on the 5-bit codes)
+     - over 963 (23.5%, 1.94 bits a weight) up to 1,024, floor 2.40
+     - meets, at least 2.65
+     - the refill loop
+   * - 1-bit and 6-bit codes
+     - over 799 (19.5%, 1.98 bits) up to 819, floor 2.45
+     - meets, at least 2.65
+     - the refill loop
+   * - 1-bit and 7-bit codes
+     - over 471 (11.5%, 1.69 bits) up to 682, floor 2.20
+     - over 614 (15.0%, 1.90 bits) up to 682, floor 2.35
+     - the lookup, and at four lanes also the refill loop
+   * - 1-bit and 8-bit codes
+     - over 246 (6.0%, 1.42 bits) up to 585, floor 1.80
+     - over 328 (8.0%, 1.56 bits) up to 585, floor 2.00
+     - the lookup
+   * - peaked (spread)
+     - over 4.25% up to 26%, floor 2.35
+     - meets, at least 2.55
+     - the refill loop
 
-At two lanes only the mixed codes of 7 and 8 bits fall under 2.5, and the
-lookup alone is the cause there. The other kinds keep at least 2.665.
+Every point of the scan outside these ranges reaches 2.5 in all of its
+draws, and so do some inside them (at four lanes, every peaked point from
+10.0 to 14.0%). A read takes at most 8 bits, so a 7-bit code shares its read
+with one 1-bit code at most and an 8-bit code with none, and the reads then
+pool fewer symbols than the lanes need. On the other kinds the model reaches
+2.5 with d = 0 and falls under it with d = 1 at four lanes, so the refill
+loop is the cause. The causes come from ``model/perf.py --rates`` on the
+blocks of the ``rates`` case (:doc:`verification`, Rates of codes at risk).
+The Laplacian and channel-structured workloads meet the target at both lane
+counts (the bench's ``workload`` run gives 2.599 at four lanes, and 2.883
+and 2.846 at two), and other kinds of block were not measured.
 

@@ -36,6 +36,9 @@ reports and no other. The bench does not see ``bist_en``. From the transfer
 of an accepted BIST start to the first beat of its answer it judges only the
 writes of a build and ignores every other macro access.
 
+``make rate-scan`` builds the same bench once more, as a two-state binary
+of the simulator, for the rate scan (Rate scan).
+
 The bench is not run in the four-state simulator. Only the reset X check of
 ``scripts/x_check.py`` runs in four states, and finds every control output of
 both levels known by the fifth edge of the reset.
@@ -555,6 +558,52 @@ lanes, as Pair queue depth in :doc:`spec` describes, and near d = 0 at two
 lanes. On the one-length blocks of 6 to 8 bits at two lanes it gives more
 than the model at d = 0 (0.980, 0.970 and 0.924 against 0.969, 0.955 and
 0.889). That difference is not explained.
+
+Rate scan
+~~~~~~~~~
+
+The ``rates`` case holds six draws of a few points. The listing of the
+misses in :doc:`spec` (Pair queue depth) rests on a scan instead, which
+``make rate-scan`` runs at four lanes and ``make rate-scan PRODUCT=l2`` at
+two. ``model/rate_scan.py`` writes one case a point into
+``build/rate_scan/cases`` (``build/rate_scan_l2``), in the form of ``rates``,
+with 40 draws of four blocks each, and checks it with the model as
+``gen_cases.py`` does. The bench runs each case as ``+test=rate_scan``
+(``+case_root`` and ``+case`` name the folder), with every common check, and
+prints the rate of every draw. ``scripts/rate_scan.py`` runs the points in
+parallel and then 200 further draws at each family's lowest point. It fails
+when a run does not pass, when a draw is missing or a set line can't be read,
+and when the range or floor that it derives for a family differs from
+``tests/cases/rate_scan.json``. It writes ``scan.csv`` (each point's draws,
+lowest and highest rate and draws under 2.5) and ``derived.json`` into the
+scan's folder.
+
+Run rs01 took about 10 minutes at each lane count with 6 jobs, the two side
+by side, for 254 points and 11,160 draws each. Judged against a listing
+derived without the 0.02 margin, its table failed the check on two floors at
+each lane count, as it should. The families and their points:
+
+=====================  ==========================  ======  ========================
+Family                 Parameter                   Points  Points run over
+=====================  ==========================  ======  ========================
+1-bit and 5-bit codes  weights on the 5-bit codes  49      41 to 1,024 (1% to 25%)
+1-bit and 6-bit codes  weights on the 6-bit codes  39      41 to 819 (1% to 20%)
+1-bit and 7-bit codes  weights on the 7-bit codes  33      41 to 682 (1% to 16.7%)
+1-bit and 8-bit codes  weights on the 8-bit codes  28      41 to 585 (1% to 14.3%)
+peaked                 spread                      105     0 to 26%
+=====================  ==========================  ======  ========================
+
+Lowest draw of each family over the scan, with the 200 further draws (rs01):
+
+=================================  ==================  ==================
+Family                             4 lanes             2 lanes
+=================================  ==================  ==================
+1-bit and 5-bit codes              2.459 (1,024)       2.692 (1,024)
+1-bit and 6-bit codes              2.476 (819)         2.694 (819)
+1-bit and 7-bit codes              2.225 (682)         2.402 (682)
+1-bit and 8-bit codes              1.854 (573)         2.033 (585)
+peaked                             2.387 (8.0%)        2.611 (8.0%)
+=================================  ==================  ==================
 
 Coverage and mutants
 --------------------

@@ -87,3 +87,4 @@ ts08,2026-12-28,auklet_wdec,whole sign-off on the layout of pl03 with power from
 cs09,2026-12-28,both (release),make signoff SIGNOFF_CLEAN=0 (ps09 and ts08 pass; every own check passes; hand-off within 0.140 ps at a clean tree),+27.5 and +42.9,0,+8.5 and +11.9,0,0,14889 and 144510 (die),57283b3 layout; 52d97b2 tree
 ci12,2026-12-27,both,.ci/run on a clean clone (release function checks pass: bench coverage and mutants of both levels; the proofs then timed out after a 12-minute pause for memory beside the sign-off and the run was stopped),,,,,,,1b5ed00
 ci13,2026-12-28,both,"make ci parts on a clean clone at THREADS=4: both products' layouts, early, routed (placement macros grid routing sdc constrained slack), floorplan and equivalence checks and the release hand-off check all pass; layouts give the flow figures of pl03",,,,,,,52d97b2
+rs01,2026-12-28,both (RTL),"make rate-scan at both lane counts: 254 points and 11,160 draws each, RATE SCAN PASS at both; the check fails against a listing without the 0.02 margin",,,,,,,9652c2c

@@ -24,7 +24,7 @@ check-bench-faults:
 .PHONY: check-floorplan check-vt-share check-macro-slack check-bench-faults
 
 # the decode rate over the scan of block kinds, against the listing of the throughput misses
-# (about 5 minutes of 12 jobs at each lane count)
+# (about 10 minutes of 6 jobs at each lane count)
 RATE_SCAN_JOBS ?= $(THREADS)
 rate-scan: bench-binary
 	python3 scripts/rate_scan.py --lanes $(LANES) --bench $(BENCH_BINARY) --jobs $(RATE_SCAN_JOBS) \
