@@ -945,8 +945,9 @@ all 16 symbols, and each block has its own code of 1.95 to 2.0 bits a
 weight. The spread runs from 0 to 26% in steps of 0.25%, close to the
 largest spread that such a code allows.
 
-A family's range runs from above the last point at which all 40 draws reach
-2.5 to the last point at which a draw falls under it. The family's lowest
+A family's range runs from just above the last point ahead of its first
+miss at which all 40 draws reach 2.5, to the last point at which a draw
+falls under it. The family's lowest
 point gets 200 further draws, and these lowered the lowest draw by up to
 0.017. The floor is therefore the lowest draw in the range less 0.02,
 rounded down to a multiple of 0.05. ``tests/cases/rate_scan.json`` holds the
