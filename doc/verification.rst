@@ -437,7 +437,9 @@ both lane counts, and ``workload`` failed with 192 and 384 lookups lost at
 both lane counts (48 boundaries of ``workload`` and ``channel`` at two lanes,
 24 at four). ``latency`` failed at two lanes with 32 and 64 lookups lost at
 its 8 judged boundaries. At four lanes ``latency`` holds no judged boundary
-and passes.
+and passes. Run pf04 (commit ``36f0b03``, with the rate cases in the latency
+run and the ``rate_scan`` test in the bench, 46 minutes at four threads)
+gave the same verdicts and lookup counts for every fault.
 
 A table-ready flag that is late delays every block whose start waits for its
 own table by the same amount, so it shows only where a block starts on time
@@ -1220,7 +1222,7 @@ The runs below were made with ``signoff run ... --only bench`` (and
 ``coverage`` where given) at four threads. Runs bl01 to bl05 used the release
 RTL or the derivative RTL as first delivered, and bl06 to bl09 the current RTL
 with the bench that judges bubbles and table writes at the macro pins. Run
-pf03 is ``tests/faults/bench_faults.py`` (Decode bubbles).
+pf03 and pf04 are ``tests/faults/bench_faults.py`` (Decode bubbles).
 
 =======  ==============================  ================================================================
 Run      Level and checks                Result
@@ -1246,6 +1248,8 @@ bl09     ``auklet_wdec_l2``, bench and   pass, 15 of 15; lines 99.56% and branch
 pf03     ``make check-bench-faults``:    the clean RTL passes, and each fault fails with the bubble
          context waits and a late        message (the late flag in ``latency`` with 2 lookups lost)
          table-ready flag
+pf04     as pf03, on ``36f0b03``         as pf03, and ``open_ports`` fails ``reset_edges`` at both lane
+                                         counts
 =======  ==============================  ================================================================
 
 In bl02 the third sequence of ``boundary`` ended a block of N = 2048 with a
