@@ -1221,7 +1221,7 @@ Runs
 The runs below were made with ``signoff run ... --only bench`` (and
 ``coverage`` where given) at four threads. Runs bl01 to bl05 used the release
 RTL or the derivative RTL as first delivered, and bl06 to bl09 the current RTL
-with the bench that judges bubbles and table writes at the macro pins. Run
+with the bench that judges bubbles and table writes at the macro pins. Runs
 pf03 and pf04 are ``tests/faults/bench_faults.py`` (Decode bubbles).
 
 =======  ==============================  ================================================================
