@@ -89,3 +89,4 @@ ci12,2026-12-27,both,.ci/run on a clean clone (release function checks pass: ben
 ci13,2026-12-28,both,"make ci parts on a clean clone at THREADS=4: both products' layouts, early, routed (placement macros grid routing sdc constrained slack), floorplan and equivalence checks and the release hand-off check all pass; layouts give the flow figures of pl03",,,,,,,52d97b2
 rs01,2026-12-28,both (RTL),"make rate-scan at both lane counts: 254 points and 11,160 draws each, RATE SCAN PASS at both; the check fails against a listing without the 0.02 margin",,,,,,,9652c2c
 pf04,2026-12-28,both (RTL),"make check-bench-faults: the clean RTL passes every run at both lane counts, each planted fault fails as expected (as pf03)",,,,,,,36f0b03
+ci14,2026-12-28,both,"function checks (lock design bench coverage mutants) on a clean clone: wdec_partition, auklet_wdec and wdec_partition_l2 pass; survivors as before",,,,,,,8357492
