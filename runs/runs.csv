@@ -90,3 +90,4 @@ ci13,2026-12-28,both,"make ci parts on a clean clone at THREADS=4: both products
 rs01,2026-12-28,both (RTL),"make rate-scan at both lane counts: 254 points and 11,160 draws each, RATE SCAN PASS at both; the check fails against a listing without the 0.02 margin",,,,,,,9652c2c
 pf04,2026-12-28,both (RTL),"make check-bench-faults: the clean RTL passes every run at both lane counts, each planted fault fails as expected (as pf03)",,,,,,,36f0b03
 ci14,2026-12-28,both,"function checks (lock design bench coverage mutants) on a clean clone: wdec_partition, auklet_wdec and wdec_partition_l2 pass; survivors as before",,,,,,,8357492
+ci15,2026-12-28,both,".ci/run on a clean clone with an empty HOME: every part passes (31 verdicts), 129 minutes alone on the machine",,,,,,,10f146f
